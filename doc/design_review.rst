@@ -1,0 +1,219 @@
+=========================
+Mistley-TME design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and
+the plan alone, by reading and arithmetic. A second review of the plan added five cases. Each row below gives you a
+case that the plan failed, or a doubt that was settled, with the fix now in the block plan and the interface
+specification and the test or run that covers it.
+
+Bench runs are named as the testbench names them (``+test=NAME``). Flow checks marked *not yet run* have no result
+yet and stay open until a run shows them.
+
+Severity is high for wrong results, a hang or a failed sign-off target, medium for a margin or figure that would
+mislead, and low for a rule that only needed writing down.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The last block of a picture sits in slot 0 with slot 1 empty. Strict alternation waits for slot 1's
+       window and the last results never leave.
+     - high
+     - The array runs whichever slot has a complete window and alternates only when both have one.
+     - ``workload``, ``stalls`` and the 4-block pictures of ``ties``, ``core_reset`` and ``axi_reset``, which
+       end with one block in flight
+   * - R2
+     - With ``hop_ready`` low and one free queue entry, two hops each see it free at their start, and the second
+       result has nowhere to go.
+     - high
+     - A hop reserves its result entry when it starts.
+     - ``stalls`` (``hop_ready`` held low for long stretches at random, no result lost or repeated)
+   * - R3
+     - A registered ``hop_ready`` takes result A at edge k and again at k + 1. A repeated window request brings 48
+       rows back and every later hop searches the wrong window.
+     - high
+     - Input ports have a two-entry skid buffer with a registered ready. Each output ready drives its output
+       register's enable directly, within the port budget.
+     - ``random`` (random valid and ready patterns on every port), and every run but ``workload``
+   * - R4
+     - A ready register still at 1 completes a beat at the edge that first samples ``rst_n`` low, and the beat is
+       lost when the logic resets.
+     - high
+     - Resets are registered at the pin and every ready is ANDed with the registered reset. A beat completed at
+       that edge is discarded by rule, and the neighbours share ``rst_n``.
+     - ``core_reset`` and ``axi_reset`` (each reset alone in mid-traffic, every ready checked each cycle, an
+       access in the first cycle after the reset ends)
+   * - R5
+     - With ``win_req_ready`` low for 200 cycles the other slot's request waits 66 cycles, and at a CTU-row
+       change a request waited for a 480-beat field load, so the turnaround bound fails.
+     - high
+     - Turnaround is counted within one block's chain, without cycles that an earlier request waits at the port
+       and without admission. ``TURNAROUND_MAX`` records it and an assertion holds it to 11.
+     - ``workload`` (``FIGURE turnaround_cycles`` against 11) and ``backpressure`` (``win_req_ready`` held low
+       for long stretches, assertion quiet)
+   * - R6
+     - mv 4096 with td = 1 and tb = 8 scales to 32767 and centers at 8192 pels, so candidate dx = +6 gives 32792
+       quarter pels, which wraps.
+     - high
+     - The fallback center is clipped to -8186 to 8185 in x and -8188 to 8187 in y, in the RTL and the model.
+     - ``fallback`` (cases fallback_p8 and fallback_m3, both clips)
+   * - R7
+     - Freeing a CTU SRAM after two blocks lets the loader overwrite CTU 0 while blocks 2 to 15 still read it.
+     - high
+     - Superseded by case S1 below, which frees a CTU SRAM only when every block of its CTU has retired.
+     - ``workload`` (four CTUs of different content, checked against the model)
+   * - R8
+     - One field buffer held for a whole CTU row makes the first blocks of the next row wait for 480 beats.
+     - medium
+     - The field is a ring read once at admission, so the next row's entries load while the current row runs.
+     - ``workload`` (crosses a CTU-row boundary with ``fld_valid`` always high, ``FIGURE cycles_per_hop``)
+   * - R9
+     - 6,000 + 7,326 um2 in the stated 215 x 108 um core is 57.4% utilization, not 53%.
+     - medium
+     - The core is (cell area + macro area) / 0.53 from the first synthesis, about 224 x 112 um by the plan's
+       estimate.
+     - Floorplan check in CI (*not yet run*)
+   * - R10
+     - ``clk`` and ``axi_clk`` created on their own ports are unrelated to the crossings check, so every register
+       crossing would fail as unlisted.
+     - high
+     - The limits declare the two clocks related, and every crossing signal is a level or a toggle.
+     - Crossings check in both modes (*not yet run*) and ``random`` and ``fallback`` (AXI commands at both
+       phases of ``clk``)
+   * - R11
+     - Two window SRAMs flush with the west edge cover 87% of it on M1 to M4, leaving the 127 west pins a
+       14 um gap.
+     - high
+     - The window SRAM column stands about 14 um off the west edge, and the column between holds the pin escape
+       and the AXI logic.
+     - Global-route congestion map of the first placed run (*not yet run*) and pin-side check in the floorplan
+       check in CI (*not yet run*)
+   * - R12
+     - Only signal nets were kept to M7, so a block grid on M8 or M9 would collide with the top's grid.
+     - high
+     - The limits set the top supply layer to M7.
+     - Routing check of a full run (*not yet run*)
+
+Decisions
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Doubt
+     - Severity
+     - Decision
+     - Covered by
+   * - D1
+     - Ties could be broken on \|x\|+\|y\| of the offset within the hop or of the full-pel vector. With center
+       (4, 0), offsets (0, -1) and (-1, 0) decide differently.
+     - low
+     - The full-pel vector (center plus offset) is used.
+     - ``ties``
+   * - D2
+     - Blocks of two pictures could meet in the two slots.
+     - low
+     - A picture drains before the next one starts, and a start during a picture is ignored.
+     - ``fallback`` (two pictures back to back, with a start written during the first)
+   * - D3
+     - The fallback of an intra or invalid entry, of td = 0 and of td = tb was open.
+     - low
+     - The zero vector for the first two, and the vector unscaled for td = tb, as in HEVC.
+     - ``fallback``
+   * - D4
+     - The SRAM clocks run about 60 ps early at SS, and that head start shrinks to about 35 ps at FF on the 952
+       SRAM inputs.
+     - medium
+     - It still meets the 50 ps input hold of the views by about 15 ps, so no hold buffers are planned.
+     - Hold at FF in the first full run (*not yet run*)
+   * - D5
+     - The stage budget was taken as 750 ps.
+     - low
+     - A stage has about 730 ps of logic at SS with a scan flop (the block plan, section Budgets).
+     - Setup at SS in the first full run (*not yet run*)
+
+Not adopted
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Proposal
+     - Severity
+     - Reason
+     - Covered by
+   * - N1
+     - Set the cell ceiling to 50,000.
+     - none
+     - The ceiling sits at twice the planned size, because synthesis settings alone move the count by about half.
+       The planned 50,000 cells are held at the first synthesis, where ``ENGINES`` is decided from the measured
+       count.
+     - Cell count of the first synthesis (*not yet run*)
+   * - N2
+     - Drop the throughput goal for the 7-engine option.
+     - none
+     - The specification accepts 7 engines only with 2160p30, so with 7 engines the goal stays a listed miss.
+     - ``workload`` (``FIGURE cycles_per_hop`` against 150)
+
+Second review of the plan
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - With T = 8, block 15 of CTU n fails its first hop and retires after two hops while block 14 still has six
+       to run. Freeing the SRAM at the 16th block lets CTU n + 2 overwrite block 14's rows.
+     - high
+     - A CTU SRAM is freed only when every admitted block of its CTU has retired, counted per SRAM.
+     - ``fallback`` (case fallback_p8, T = 8, chains of unequal length over several CTUs, checked against
+       the model)
+   * - S2
+     - After an odd number of starts, an AXI reset alone clears the start toggle and the core sees a false start,
+       and a core reset alone clears the core's copy and starts a picture when it ends.
+     - high
+     - While either domain is in reset, and for 2 ``clk`` cycles after, the core's copy follows the toggle and no
+       start is raised.
+     - ``core_reset`` and ``axi_reset`` (each reset alone after one, two, three and four starts)
+   * - S3
+     - With 5% of variation on each of two separate 200 ps clock branches at the top, the clock pins can be 20 ps
+       apart, and a crossing repaired to zero hold slack then fails by 12 ps in the chip. Neither block sign-off
+       nor the top's Liberty view shows it.
+     - medium
+     - The integration notes limit the skew between the ``clk`` and ``axi_clk`` pins to 10 ps, and the
+       constraints add 10 ps to every path between the clocks (38 ps setup, 18 ps hold).
+     - Setup at SS and hold at FF of a full run (*not yet run*)
+   * - S4
+     - A 2160-line tile has 12 blocks in each CTU of its last CTU row. Waiting for a 16th block hangs the
+       picture, and searching 16 blocks waits for pixels and entries that no source sends.
+     - high
+     - The last CTU row may be partial, with 4 blocks for each block row. Beats, field entries and results follow
+       from the tile size, and the SRAM is freed by the count of retirements.
+     - ``stalls`` (case partial, whose second CTU row has 8 blocks a CTU) and ``core_reset``
+   * - S5
+     - The order of CTU beats and the numbering of blocks inside a CTU were open, so a loader and a source that
+       read them differently scramble every block.
+     - high
+     - Blocks are numbered in raster order inside a CTU, beat k carries row k mod 16 of block k div 16 with pixel
+       0 in bits 7 to 0, and one block index serves field entries, requests and results.
+     - Every bench run against the model, ``workload`` and ``stalls`` in particular

@@ -1,0 +1,137 @@
+=============================
+Mistley-TME integration notes
+=============================
+
+Mistley-TME is delivered as one flat hard macro, ``mistley_tme``, about 224 x 112 um by the plan's estimate (the
+LEF gives the frozen outline). The chip places two instances, one for each tile column, each with its north edge
+abutting the fetch and mode-decision cluster. This note lists what the top must provide and what it gets. The
+ports, formats and registers are in the interface specification, and the derivations in the block plan.
+
+Clocks
+======
+
+The block has two clock ports. ``clk`` is the core clock at 1.0625 GHz (941 ps). ``axi_clk`` is 531 MHz
+(1882 ps), and the top must make it from ``clk`` with its own synchronous divide-by-two, so that the rising edges
+of the two clocks are aligned at the block's pins. The AXI4-Lite master must be clocked by that same ``axi_clk``.
+
+The skew between the ``clk`` and ``axi_clk`` pins must stay within 10 ps at every corner, in both modes. Every
+register crossing between the two clocks is a single-cycle path inside the block, and the block is closed with
+that 10 ps added to the setup and hold uncertainty of those paths. The block's Liberty views hold no check for
+these internal paths, so the top's own timing cannot see a violation of the limit. You must hold it by clock
+tree construction (for example, by taking both pins from one balanced branch after the divider's retiming).
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are active low and must be synchronous to
+their own clock, driven like any other input of that clock, because the block registers each at its pin without
+a synchronizer. Either reset may be asserted alone, and a low level at one edge of its clock is enough. The
+interface specification, section Resets, gives what each reset alone does.
+
+The fetch unit, the CTU and field sources and mode decision must be reset with ``rst_n``, and the AXI master with
+``axi_rst_n``. The block drops the windows, CTU beats and field entries that are in transit when the core is
+reset, so a neighbour that kept running would later send stale data.
+
+Power
+=====
+
+The block's supply pins are its M7 straps (``VDD`` and ``VSS``). It uses M1 to M7 for signals and its own grid and
+leaves M8 and M9 to the top. The top's M8 straps must cross the block at a pitch of 12.96 um for each rail and
+connect to every M7 strap of that rail at each crossing. The block's IR analysis assumes feed points at exactly
+those crossings, so a coarser M8 pitch voids its IR figure.
+
+IR drop
+=======
+
+The IR-drop limit of the chip is shared between the levels, because the drops of the top's grid and of the
+block's grid add. The block's static IR drop of at most 3% of the supply on each rail is its own share, measured
+from the M7 feed points down to the cells. The top must budget its own drop, from the bumps down to those feed
+points, so that the sum stays within the chip's limit. The block's figure counts 5 mW for each of the four larger
+SRAMs and 3 mW for each of the two field SRAMs (26 mW), with the standard cells at the activity of the sustained
+workload.
+
+Shift mode
+==========
+
+Scan shift runs at 100 MHz on eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) with ``scan_en`` high. In the
+shift mode both clock ports must carry the same 10 ns scan clock, which the top provides by bypassing its divider
+for ``axi_clk``. Chains that cross from one clock port's domain to the other do so through lockup latches inside
+the block. ``scan_en`` must be 0 in functional mode.
+
+Port timing
+===========
+
+The block is closed with these external delays. The top must keep its own part of each path within the outside
+figure, measured from the clock edge at the block's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside the block
+   * - ``win_row_*``, ``win_req_*``, ``ctu_*``, ``fld_*``
+     - ``clk``
+     - 376 ps
+     - 565 ps, one register and its wire
+   * - ``hop_*``
+     - ``clk``
+     - 470 ps
+     - 471 ps
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 847 ps
+     - 1035 ps
+
+The outside figure applies to inputs and outputs alike. Every port's model assumes a ``BUFx4_ASAP7_75t_R`` driver
+and a 4 fF load. Each input is captured in a register at the pin, and each output leaves from a register. The
+ready inputs ``win_req_ready`` and ``hop_ready`` are the exception, because each drives the load enable of its
+output register directly. The top must therefore keep those two within their outside figure like any data
+input.
+
+Pins
+====
+
+The five wide interfaces sit on the north edge in the fetch and mode-decision cluster's pin order, from west to
+east:
+
+#. window rows (``win_row_data[255:0]``, ``win_row_valid``, ``win_row_ready``)
+#. window request (``win_req_data[47:0]``, ``win_req_valid``, ``win_req_ready``)
+#. CTU pixels (``ctu_data[127:0]``, ``ctu_valid``, ``ctu_ready``)
+#. vector field (``fld_data[63:0]``, ``fld_valid``, ``fld_ready``)
+#. hop results (``hop_data[63:0]``, ``hop_valid``, ``hop_ready``)
+
+Within each interface the data bus runs from its LSB at the west end, followed by valid and then ready. That is 570
+pins on the north edge. The AXI slave, both clocks, both resets and the scan ports, 127 pins, sit on the west edge
+on M4 and M6. The LEF gives every pin's layer and position.
+
+Views
+=====
+
+The hand-off holds these views of the recovered, signed-off database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout of the macro
+   * - LEF
+     - Outline, pins, obstructions on M1 to M7 and the M7 supply straps
+   * - Liberty
+     - Interface timing at SS (0.63 V, 100 C) and at FF
+   * - Netlist
+     - Verilog of the final database, with scan chains
+   * - SPEF
+     - Parasitics of the final database
+   * - SDC
+     - Constraints of the functional and shift modes
+   * - Vt-mix reports
+     - The mix of threshold flavours before and after recovery
+
+The SRAM macros have typical-only views. Every figure that rests on them (SRAM path timing with its 10% derate,
+SRAM power for the IR analysis and the SRAM part of the Liberty views) is an estimate.

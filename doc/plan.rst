@@ -1,0 +1,471 @@
+======================
+Mistley-TME block plan
+======================
+
+Mistley-TME is the telescopic motion-estimation engine of the broadcast HEVC encoder. It is one flat ASAP7 hard
+macro, ``mistley_tme``, with two clock ports, six SRAM macros and about 50,000 placed cells, closed at 1.0625 GHz
+and then leakage-recovered.
+
+The chip has two instances, one for each tile column of a 2160p60 picture. For every 16x16 luma block of its tile,
+an instance runs a chain of hops. Each hop is a full-pel SAD search of 13 by 9 candidates in one reference picture.
+The first hop searches the adjacent picture around the zero vector, and every further hop searches the next
+picture around the vector found so far, until the target distance (up to eight pictures away) is reached. When a
+hop's best SAD exceeds the programmed threshold or its vector leaves the search range, the block takes its
+co-located vector, scaled to the target distance by the HEVC temporal scaling rule, and one fallback hop refines
+it. Every hop gives one 64-bit result. The results match the reference model bit for bit.
+
+You will find the formats, rules and register map in the interface specification. This plan gives the structure,
+the clocking and the floorplan, and derives the main sizes and margins.
+
+Single level
+============
+
+The block is implemented as one level with no hardened partitions. About 50,000 cells and six SRAMs fit one flat
+OpenROAD run of about two hours on eight threads, and a partition would add port budgets, abstracts and a share of
+the IR budget with nothing gained in return. Flat timing across a hierarchy therefore does not apply to this block.
+
+Sizing
+======
+
+The size parameter is ``ENGINES``, the number of SAD engines, and it is 13. One engine serves one horizontal
+offset (dx from -6 to +6), so 13 engines cover a dy row of candidates in one pass. If the first synthesis runs
+over area, you set ``ENGINES`` to 7. Each dy row is then read twice (dx from -6 to 0, then from 1 to 6), a hop takes
+288 cycles, and the chip carries 2160p30 only. Any count from 8 to 12 still needs two passes and gains nothing, and
+no count above 13 is accepted. With 7 engines the throughput goal stays in the pending list as a miss.
+
+Units
+=====
+
+Window fill and row aligner
+   Writes the 24 rows of each returned window into its window buffer, and during a hop shifts each 32-pixel
+   window row by the window's column offset (0 to 3) to the 28-pixel reference row.
+
+SAD array
+   13 engines. In every cycle each engine adds the absolute differences of one 16-pixel current row and pixels k
+   to k+15 of the shared reference row (engine k), and ends each dy pass with an exact 16-bit SAD.
+
+Best-candidate select
+   Keeps the minimum of the 38-bit key {SAD, \|x\|+\|y\|, raster index} over the hop.
+
+Chain sequencer
+   Holds two blocks in flight (slots 0 and 1), starts hops, applies the threshold and range checks and forms the
+   next window request.
+
+Fallback scaler
+   Computes each block's fallback center when the block is admitted, with a sequential shift-add multiplier and
+   divider of about 40 cycles.
+
+Loaders, result queue and registers
+   The CTU loader, the field loader, the result queue with its formatter, the request port, the AXI4-Lite
+   register slave and the picture control.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 8 38
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Contents
+   * - CTU luma
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 2
+     - Current and next CTU, 64x64 pixels, address 16 x block + row
+   * - Reference windows
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - Four 32x24 windows, two in each macro at rows 0 and 32, one macro for each slot
+   * - Co-located field
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 2
+     - A ring of 512 entries, which holds one CTU row of a 1920-wide tile (480 entries)
+
+The macros take 7,326 um2 in all. Each macro is single-ported and sits behind a wrapper (``mtme_sram_window``,
+``mtme_sram_ctu``, ``mtme_sram_field``). The project supplies a behavioural model for each macro name, because the
+kit ships only a black box for ``fakeram7_64x256`` and its other models OR their writes. The macros have typical
+views only, so their paths carry a 10% derate and every SRAM figure in the project is an estimate.
+
+A CTU SRAM is loaded again only when every admitted block of the CTU it holds has retired. The sequencer counts
+retirements for each SRAM, because blocks of one CTU can retire out of order when their chains differ in length.
+The field ring is read once for each block, at its admission, so the field stream runs up to 512 entries ahead
+and never stalls the change from one CTU row to the next.
+
+Hop pipeline
+============
+
+A hop is 144 consecutive reads. For each dy from -4 to +4 and each current row r from 0 to 15, the array reads
+window row dy+4+r and CTU row r together, so the last read of a hop is window row 23. The table numbers each stage
+by the ``clk`` edge that registers its result, with edge 0 the edge at which the window SRAM takes the address of
+row 23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - read
+     - Last row address and enable at the window SRAM
+   * - 1
+     - align
+     - SRAM data (about 240 ps with the derate) and the 4:1 pixel shift by the column offset
+   * - 2
+     - broadcast
+     - Copies of the 224-bit reference row and the 128-bit current row, one for every three or four engines
+   * - 3
+     - difference
+     - 16 absolute differences in every engine
+   * - 4
+     - compress
+     - 16 to 2 carry-save tree
+   * - 5
+     - accumulate
+     - Final add into the 16-bit SAD
+   * - 6
+     - select 1
+     - 13 candidates and the running best to 4
+   * - 7
+     - select 2
+     - 4 to 1, best of the hop
+   * - 8
+     - update
+     - Vector add, range check, threshold compare and next center
+   * - 9
+     - request
+     - Window corner and fields into the output register at ``win_req_data``
+
+Turnaround
+----------
+
+The specification bounds the turnaround at 11 cycles, from the read of a hop's last window row to the block's next
+request at the port. The window SRAM takes the last address at edge 0 and the request register loads at edge 9, so
+the request reaches the port 9 cycles after the read. The interface specification, section Turnaround, counts from
+the cycle in which the read address is presented, which ends at edge 0, to the first cycle with the request at the
+port, which starts at edge 9. By that count the plan's turnaround is 10 cycles, 1 below the bound. The 13-way
+minimum, the vector add, the range check and the request form a fixed loop in the chain, so no extra pipeline stage
+can hide them. Select is split over two stages and update has a stage of its own for that reason.
+
+The fallback center is ready long before it is needed. A block's first hop cannot end sooner than 24 window rows
+and 144 reads after its admission, while the scaler takes about 40 cycles for each block, or 80 when both slots
+admit together at the start of a picture. A failed hop's fallback request therefore leaves within the same
+turnaround.
+
+Flow of blocks
+==============
+
+Blocks are admitted in order. A slot takes the next block when its previous block's last result has been queued,
+and it requests the new block's first window at once. Slot s owns window SRAM s, so the array reads one SRAM while
+the fill writes the other. The array starts the next hop of whichever slot has a complete window, alternates when
+both have one, and skips a slot that holds no block. A hop starts only after it has reserved an entry in the
+result queue, so no stall reaches the middle of a hop and no result is lost while ``hop_ready`` is low.
+
+A picture drains (its last result leaves) before the next one starts, because the next picture's co-located field
+usually comes from this picture's results.
+
+Throughput
+==========
+
+With both slots busy, the array runs one hop after another at 144 cycles a hop. Alternation hides the fetch as
+long as a slot's next window is complete by the time the other slot's hop ends. That needs
+9 + L + 24 <= 144 cycles for a fetch latency L from request to first row, so L must stay below about 110 cycles.
+The plan allows about 100, and the sustained workload of the testbench runs with 64.
+
+The load of one instance at 2160p60 with about four hops a block works out as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Figure
+   * - Tile of one instance (3840 x 2160 split in two)
+     - 1920 x 2160 pixels
+   * - Blocks a picture (120 x 135)
+     - 16,200
+   * - Blocks a second at 60 pictures/s
+     - 972,000
+   * - Hops a second at 4 hops a block
+     - 3,888,000
+   * - Array cycles a second at 144 cycles a hop
+     - 559,872,000
+   * - Clock cycles a second at 1.0625 GHz
+     - 1,062,500,000
+   * - Array busy
+     - 52.7%
+
+That is the specification's figure of about 55%. The array could sustain about 7.6 hops a block at 2160p60, so a
+target distance of 8 with many failed chains runs close to the limit. With 7 engines (288 cycles a hop) the same
+load needs 105% of the cycles at 60 pictures/s and 52.7% at 30 pictures/s.
+
+The testbench's sustained workload prints ``FIGURE cycles_per_hop`` (cycles between the first and the last result,
+divided by the results between them) against the goal of 150, and ``FIGURE turnaround_cycles`` from
+``TURNAROUND_MAX`` against the bound of 11.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 941 ps
+     - Core clock, 1.0625 GHz
+   * - ``axi_clk``
+     - 1882 ps
+     - The top's synchronous divide-by-two of ``clk``, rising edges aligned at the block's pins
+
+The two clocks are related, so every crossing between them is a plain single-cycle path of 941 ps and needs no
+synchronizer. Every signal that crosses is a level or a toggle, never a one-cycle pulse, because a ``clk`` pulse
+can fall between two ``axi_clk`` edges and an ``axi_clk`` pulse lasts two ``clk`` cycles. The start command is a
+toggle (the interface specification, section Picture start, gives its rules).
+
+Clock uncertainty is 28 ps for setup and 8 ps for hold. The top keeps the skew between the two clock pins within
+10 ps, and the constraints add that skew to every path between the two clocks, which gives 38 ps for setup and
+18 ps for hold on those paths. The ``axi_clk`` tree is balanced to the insertion delay of the ``clk`` tree within
+30 ps.
+
+The SRAM clock pins hang on an early tap of the ``clk`` tree, about 60 ps ahead of the registers around them at
+SS. That meets the 50 ps input hold of the SRAM views on all 952 SRAM inputs without a buffer chain on each. The
+head start shrinks to about 35 ps at FF, which still meets hold by about 15 ps, and the read paths keep their setup
+room.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain. Both are active low and synchronous
+to their own clock, so each is registered at its pin in one flop (``mtme_reset_register``) and needs no
+synchronizer. Every ready output of a domain is the AND of its register and the registered reset, so no port
+completes a transfer while the logic behind it is in reset. A core reset alone stops the engine and ends the
+picture, while AXI reads still answer. An AXI reset alone clears the AXI registers and leaves the picture in
+progress alone. The interface specification, section Resets, gives the exact edges.
+
+Budgets
+=======
+
+Stage budget
+------------
+
+A register-to-register stage has about 730 ps of logic at SS (0.63 V, 100 C):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 941
+   * - Setup uncertainty
+     - -28
+   * - OCV, 5% of the remaining 913 ps
+     - -46
+   * - Scan flop clock to Q (``SDFHx1``, RVT, SS, light load)
+     - -95
+   * - Scan flop setup
+     - -40
+   * - Logic and wire
+     - about 730
+
+Hold is checked at FF with 8 ps of uncertainty, or 18 ps between the two clocks.
+
+Port budgets
+------------
+
+Every port has a register at the pin, so the inside of each budget holds one register and its wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 40
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside
+   * - Window, CTU and field data, valid and ready
+     - ``clk``
+     - 376 ps
+     - 941 - 376 - 28 = 537 ps, about 500 ps after the capture setup
+   * - ``win_req_ready`` into the request register's enable
+     - ``clk``
+     - 376 ps
+     - about 500 ps for the enable fanout of 49 registers
+   * - Hop results (``hop_data``, ``hop_valid``)
+     - ``clk``
+     - 470 ps
+     - 941 - 470 - 28 = 443 ps, about 350 ps from clock to Q to the pin
+   * - ``hop_ready`` into the result register's enable
+     - ``clk``
+     - 470 ps
+     - about 400 ps for the enable fanout of 65 registers
+   * - AXI4-Lite
+     - ``axi_clk``
+     - 847 ps
+     - 1882 - 847 - 28 = 1007 ps
+
+The output ready pins are the tight paths. A registered ready would duplicate or drop a beat, so each ready input
+drives its output register's load enable directly, and the enable tree is placed right under the pins.
+
+Other budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Budget
+     - Figure
+   * - Cells
+     - About 50,000 placed, 13 engines of about 1,500 cells each
+   * - Static IR drop
+     - 3% of the supply on each rail
+   * - Vt mix after recovery
+     - SLVT at most 32% and RVT at least 35% of the standard cells
+   * - Scan shift
+     - 10 ns on eight chains
+
+Floorplan
+=========
+
+Core size
+---------
+
+The core is sized from the first synthesis at 53% utilization, counting standard cells and macros over the core, in
+a 2:1 rectangle with the long edge north. The outline is fixed at RTL freeze. With the planned 6,000 um2 of cells
+and 7,326 um2 of SRAM, the core is 13,326 / 0.53 = 25,143 um2. A 2:1 rectangle of that area is about 224 x 112 um.
+These figures are the plan's estimate. When the first synthesis is in, you replace them with its cell area and keep
+the ratio and the utilization.
+
+Pins
+----
+
+The fetch and mode-decision cluster abuts the north edge with no channel, so all five wide interfaces sit on the
+north edge. From west to east they are the window rows, the window request, the CTU pixels, the vector field and
+the hop results, each bus with its LSB to the west. That is 570 pins on about 224 um. The AXI slave, both clocks,
+both resets and the scan ports sit on the west edge on M4 and M6, 127 pins in all. The integration notes, section
+Pins, give the order within each interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 14 32
+
+   * - Interface
+     - Bits
+     - Pins
+     - Edge
+     - Clock
+   * - Window rows (in)
+     - 256
+     - 258
+     - north
+     - ``clk``
+   * - Window request (out)
+     - 48
+     - 50
+     - north
+     - ``clk``
+   * - CTU pixels (in)
+     - 128
+     - 130
+     - north
+     - ``clk``
+   * - Vector field (in)
+     - 64
+     - 66
+     - north
+     - ``clk``
+   * - Hop results (out)
+     - 64
+     - 66
+     - north
+     - ``clk``
+   * - AXI4-Lite slave
+     - 32
+     - 106
+     - west
+     - ``axi_clk``
+   * - Clocks and resets
+     -
+     - 4
+     - west
+     -
+   * - Scan
+     - 8 chains
+     - 17
+     - west
+     - both
+
+Macro placement
+---------------
+
+The floorplan follows the data flow. Window rows enter at the north-west, become reference rows in the west, meet
+the current rows in the array and leave as requests and results along the north.
+
+::
+
+     north: [ window rows 256 | request 48 | CTU 128 | field 64 | results 64 ]
+   +--------------------------------------------------------------------------------+
+   |       port registers (no macros)                                               |
+   |    | fill and align | select, update, request | CTU and field loaders | results|
+   |AXI |WIN1 >          |                         |  <CTU0 CTU1>  channel  <FLD1   |
+   |regs|      broadcast |  SAD array, 13 engines  |                               |
+   |    |WIN0 > copies   |        scaler           |                        <FLD0   |
+   +--------------------------------------------------------------------------------+
+     west: clk, axi_clk, resets, AXI, scan (M4 and M6)
+
+Every macro has its pins on its west side. The two window SRAMs stand stacked in a column about 14 um east of the
+west edge, mirrored (``MY``) so that their pins face east into the fill and align region under the window-row
+pins. The column between them and the west edge holds the escape of the west pins, the AXI registers and the tap
+cells. The CTU SRAMs stand side by side in the east band, CTU0 unmirrored with its pins facing the array and CTU1
+mirrored with its pins facing the channel to its east. The two field SRAMs stand stacked against the east edge,
+unmirrored, with their pins facing the same channel, where the CTU and field loaders sit. The array fills the
+space between the two bands, so the reference row enters from the west and the current row from the east. The
+select, update and request logic sits in the north middle under the request pins, and the result formatter sits
+in the north-east corner under the result pins.
+
+A strip below the north edge is kept free of macros for the port registers and skid buffers, because 570 pins and
+the SRAM data compete for the same routing there. The window stack is 93.6 um tall, so at most about 18 um of the
+112 um height is left for the strip and the macro halos.
+
+Power grid
+==========
+
+Signals use M1 to M7, and M8 and M9 carry the top's grid. The block's grid has the M1 and M2 rails, M5 and M6
+straps over the whole core and over the macros (whose supply pins are on M4), and M7 straps that are the block's
+supply pins (``VDD`` and ``VSS``). For the IR analysis the block is fed at the crossings of its M7 straps with the
+top's M8 straps, at a pitch of 12.96 um for each rail. That pitch is a requirement on the top (the integration
+notes, section Power). The static IR drop must stay within 3% of the supply on each rail. The standard cells take
+their power from the activity of the sustained workload, and the SRAMs count 5 mW for each ``fakeram7_64x256`` and
+``fakeram_256x128`` and 3 mW for each ``fakeram_256x64``, 26 mW in all.
+
+Scan
+====
+
+Every register is a scan register with a synchronous reset, and every clock gate (the kit's ICG behind
+``mtme_clock_gate``) has its test enable on ``scan_en``. Clock gates sit on each engine group, the select unit, the
+scaler and the loaders. Eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) are stitched by location after
+placement and balanced within 5% of their mean length. A chain that crosses from one clock domain to the other
+does so through a lockup latch. In the shift mode both clock ports carry the same 10 ns scan clock (100 MHz), which
+the top provides by bypassing its divider, and ``scan_en`` is held high. The RTL ties ``scan_out`` to 0 until the
+chains are inserted.
+
+Vt plan
+=======
+
+Synthesis maps to RVT as the primary flavour, registers and clock buffers included, and repair may use LVT and
+SLVT. After closure, a recovery stage on the routed database swaps cells toward RVT in order of slack, until SLVT
+is at most 32% and RVT at least 35% of the standard cells, with every timing target still met. The adder trees are
+where SLVT is wanted, so the engine is split into three arithmetic stages (difference, compress, accumulate) and
+most of it closes in RVT and LVT. The Vt mix is reported before and after recovery.
