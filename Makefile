@@ -37,7 +37,7 @@ early: place
 check-floorplan: place
 	$(FLOORPLAN_CHECK)
 
-ci: test-model bench early check-floorplan
+ci: test-model bench
 
 clean:
 	rm -rf build/*

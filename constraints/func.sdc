@@ -11,6 +11,13 @@ create_clock -name axi_clk -period 1882 -waveform {0 941} [get_ports axi_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The integration notes allow 10 ps of skew between the clk and axi_clk pins, so paths between the two clocks carry it
+# on top of the specification's uncertainty.
+set_clock_uncertainty -setup 38 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 38 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 18 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 18 -from [get_clocks axi_clk] -to [get_clocks clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -76,9 +83,13 @@ set_input_delay {*}$axi_clock -max 941 [get_ports axi_rst_n]
 set_input_delay {*}$axi_clock -min 0 [get_ports axi_rst_n]
 
 # Scan ports
-# The scan pins are routed to the top's test pins, and half a clk period is given to that route. Free, scan_en gets
-# the same budget to reach every scan register's enable.
-set_input_delay {*}$core_clock -max 470 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in*}]
+# The scan pins are routed to the top's test pins, and half a clk period is given to that route.
+set_input_delay {*}$core_clock -max 470 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 470 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+# scan_en only changes between shift and capture, never within functional operation. Left free in the flow it gets
+# a tenth of the period outside, so that its buffer tree to every scan enable is built and timed.
+set_input_delay {*}$core_clock -max 94 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]

@@ -485,8 +485,10 @@ Start command across a reset
 
 While either domain is in reset, and for 2 ``clk`` cycles after either reset ends, the core's copy follows the
 start toggle and no start event is raised. A reset of one domain alone therefore never creates a start, whatever
-the number of starts before it was, odd or even. A start written while the core is in reset is dropped. A start
-written in the first ``axi_clk`` cycle after either reset ends is taken.
+the number of starts before it was, odd or even. A start whose toggle reaches the core while the core is in reset,
+or within 2 ``clk`` cycles after the core's reset ends, is dropped without an error, so read ``STATUS.core_reset``
+as 0 before you start a picture after a core reset. A start written in the first ``axi_clk`` cycle after an AXI
+reset ends is taken.
 
 Shared resources and order
 ==========================

@@ -65,3 +65,8 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.digest
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place: $(FLOW_STAMPS)/place.done
+
+# Placed database and its floorplan check
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+FLOORPLAN_CHECK = PLACED_ODB=$(PLACED_ODB) FLOW_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+    openroad -no_init -no_splash -exit $(FLOW_PROJECT)/scripts/check_floorplan.tcl

@@ -22,11 +22,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # SRAM grid
-# The SRAM supply pins are M4 rails across the macro. The core's M5 straps run over the macros and take them.
+# The SRAM supply pins are M4 rails across the macro, taken by M5 and M6 straps over it. The M5 offset keeps every
+# strap clear of the rails' ends, where a strap that hangs over the macro edge gets no via.
 set sram_cells {fakeram7_64x256 fakeram_256x128 fakeram_256x64}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_cells -halo {2.0 2.0 2.0 2.0} \
-    -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+    -grid_over_pg_pins
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

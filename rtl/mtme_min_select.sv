@@ -9,29 +9,26 @@ module mtme_min_select #(
   output logic [COUNT-1:0]       winner
 );
 
-  logic [COUNT*COUNT-1:0] not_above;
+  for (genvar i = 0; i < COUNT; i++) begin : g_candidate
+    logic [COUNT-1:0] not_above;
+    logic [COUNT-1:0] unbeaten;
 
-  // Compare every pair once
-  always_comb begin
-    not_above = '0;
-    for (int i = 0; i < COUNT; i++) begin
-      for (int j = i + 1; j < COUNT; j++) begin
-        not_above[COUNT*i+j] = keys[WIDTH*i +: WIDTH] <= keys[WIDTH*j +: WIDTH];
+    // Compare with every later candidate once
+    for (genvar j = 0; j < COUNT; j++) begin : g_pair
+      if (j > i) begin : g_later
+        assign not_above[j] = keys[WIDTH*i +: WIDTH] <= keys[WIDTH*j +: WIDTH];
+        assign unbeaten[j] = ~valid[j] | not_above[j];
+      end else if (j < i) begin : g_earlier
+        assign not_above[j] = 1'b0;
+        assign unbeaten[j] = ~valid[j] | ~g_candidate[j].not_above[i];
+      end else begin : g_self
+        assign not_above[j] = 1'b0;
+        assign unbeaten[j] = 1'b1;
       end
     end
-  end
 
-  // Keep the candidate that no valid key beats; the lower position wins a tie
-  always_comb begin
-    for (int i = 0; i < COUNT; i++) begin
-      winner[i] = valid[i];
-      for (int j = 0; j < i; j++) begin
-        winner[i] = winner[i] & (~valid[j] | ~not_above[COUNT*j+i]);
-      end
-      for (int j = i + 1; j < COUNT; j++) begin
-        winner[i] = winner[i] & (~valid[j] | not_above[COUNT*i+j]);
-      end
-    end
+    // Keep the candidate that no valid key beats; the lower position wins a tie
+    assign winner[i] = valid[i] & (&unbeaten);
   end
 
 endmodule

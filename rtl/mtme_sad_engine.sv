@@ -9,6 +9,7 @@ module mtme_sad_engine (
 );
 
   logic [7:0]  difference [16];
+  logic [13:0] negative;
   logic [11:0] level0 [16];
   logic [11:0] level1 [11];
   logic [11:0] level2 [8];
@@ -24,27 +25,29 @@ module mtme_sad_engine (
   logic [15:0] merged_carry;
   logic [15:0] accumulator;
 
-  function automatic logic [7:0] absolute_difference(input logic [7:0] a, input logic [7:0] b);
-    logic [8:0] forward;
-    logic [8:0] backward;
-    forward = {1'b0, a} - {1'b0, b};
-    backward = {1'b0, b} - {1'b0, a};
-    return forward[8] ? backward[7:0] : forward[7:0];
-  endfunction
-
-  // Three to two compressor, the carry word already shifted
-  function automatic logic [23:0] compress(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
+  // Three to two compressor; the free low bit of the shifted carry word takes one correction bit
+  function automatic logic [23:0] compress(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c,
+                                           input logic carry_in);
     logic [11:0] sum;
     logic [11:0] carry;
     sum = a ^ b ^ c;
-    carry = {(a[10:0] & b[10:0]) | (a[10:0] & c[10:0]) | (b[10:0] & c[10:0]), 1'b0};
+    carry = {(a[10:0] & b[10:0]) | (a[10:0] & c[10:0]) | (b[10:0] & c[10:0]), carry_in};
     return {carry, sum};
   endfunction
 
-  // Take the absolute differences
+  // Take the differences; fourteen keep the one's complement of a negative result and add its one in the tree
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      difference[i] <= absolute_difference(reference_pixels[8*i +: 8], current_pixels[8*i +: 8]);
+      logic [8:0] forward;
+      logic [8:0] backward;
+      forward = {1'b0, reference_pixels[8*i +: 8]} - {1'b0, current_pixels[8*i +: 8]};
+      backward = {1'b0, current_pixels[8*i +: 8]} - {1'b0, reference_pixels[8*i +: 8]};
+      if (i < 14) begin
+        difference[i] <= forward[7:0] ^ {8{forward[8]}};
+        negative[i] <= forward[8];
+      end else begin
+        difference[i] <= forward[8] ? backward[7:0] : forward[7:0];
+      end
     end
   end
 
@@ -54,25 +57,25 @@ module mtme_sad_engine (
       level0[i] = {4'd0, difference[i]};
     end
     for (int i = 0; i < 5; i++) begin
-      {level1[2*i+1], level1[2*i]} = compress(level0[3*i], level0[3*i+1], level0[3*i+2]);
+      {level1[2*i+1], level1[2*i]} = compress(level0[3*i], level0[3*i+1], level0[3*i+2], negative[i]);
     end
     level1[10] = level0[15];
     for (int i = 0; i < 3; i++) begin
-      {level2[2*i+1], level2[2*i]} = compress(level1[3*i], level1[3*i+1], level1[3*i+2]);
+      {level2[2*i+1], level2[2*i]} = compress(level1[3*i], level1[3*i+1], level1[3*i+2], negative[5+i]);
     end
     level2[6] = level1[9];
     level2[7] = level1[10];
     for (int i = 0; i < 2; i++) begin
-      {level3[2*i+1], level3[2*i]} = compress(level2[3*i], level2[3*i+1], level2[3*i+2]);
+      {level3[2*i+1], level3[2*i]} = compress(level2[3*i], level2[3*i+1], level2[3*i+2], negative[8+i]);
     end
     level3[4] = level2[6];
     level3[5] = level2[7];
     for (int i = 0; i < 2; i++) begin
-      {level4[2*i+1], level4[2*i]} = compress(level3[3*i], level3[3*i+1], level3[3*i+2]);
+      {level4[2*i+1], level4[2*i]} = compress(level3[3*i], level3[3*i+1], level3[3*i+2], negative[10+i]);
     end
-    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2], negative[12]);
     level5[2] = level4[3];
-    {row_carry, row_sum} = compress(level5[0], level5[1], level5[2]);
+    {row_carry, row_sum} = compress(level5[0], level5[1], level5[2], negative[13]);
   end
 
   always_ff @(posedge clk) begin

@@ -38,3 +38,21 @@ reason = "scan flops are swapped in after the floorplan and chained by location 
 
 [power]
 workload = "test=workload"
+
+# Resets leave a register of the top in their own domain, so the top's side gets half a period of that clock
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["axi_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.941]
+
+# In scan shift the functional ports keep their functional budgets, which the 10 ns shift clock leaves far apart
+[[timing.port]]
+name = ["win_row_*", "win_req_*", "ctu_*", "fld_*", "hop_*", "s_axi_*", "rst_n", "axi_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]

@@ -136,7 +136,10 @@ module mistley_tme_tb;
   bit axi_alternate_phase;
   bit poll_during_picture;
   bit random_latency;
+  bit rewrite_parameters;
   int fetch_latency;
+  int trace_beats;
+  int trace_axi_cycles;
 
   // Random streams, one per port
   int unsigned random_row;
@@ -402,6 +405,49 @@ module mistley_tme_tb;
     end
   end
 
+  // Stress counters for the summary
+  int core_reset_edges = 0;
+  int axi_reset_edges = 0;
+  int hop_stall_edges = 0;
+  int hop_stall_run = 0;
+  int hop_stall_longest = 0;
+  int request_stall_edges = 0;
+  int request_stall_run = 0;
+  int request_stall_longest = 0;
+  int row_wait_edges = 0;
+  int ctu_wait_edges = 0;
+  int field_wait_edges = 0;
+
+  always @(posedge clk) begin
+    if (checks_enabled && !core_reset_q) core_reset_edges++;
+    if (hop_valid === 1'b1 && hop_ready !== 1'b1) begin
+      hop_stall_edges++;
+      hop_stall_run++;
+      if (hop_stall_run > hop_stall_longest) hop_stall_longest = hop_stall_run;
+    end else begin
+      hop_stall_run = 0;
+    end
+    if (win_req_valid === 1'b1 && win_req_ready !== 1'b1) begin
+      request_stall_edges++;
+      request_stall_run++;
+      if (request_stall_run > request_stall_longest) request_stall_longest = request_stall_run;
+    end else begin
+      request_stall_run = 0;
+    end
+    if (win_row_valid && win_row_ready !== 1'b1 && rst_n) row_wait_edges++;
+    if (ctu_valid && ctu_ready !== 1'b1 && rst_n && stream_armed) ctu_wait_edges++;
+    if (fld_valid && fld_ready !== 1'b1 && rst_n && stream_armed) field_wait_edges++;
+  end
+
+  always @(posedge axi_clk) if (checks_enabled && !axi_reset_q) axi_reset_edges++;
+
+  // Optional trace of the AXI port at every clk edge
+  always @(posedge clk)
+    if (cycle < trace_axi_cycles)
+      $display("cycle %0d axi_clk %b: aw %b/%b w %b/%b b %b/%b ar %b/%b(%03h) r %b/%b(%08h)", cycle, axi_clk,
+               s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready,
+               s_axi_arvalid, s_axi_arready, s_axi_araddr, s_axi_rvalid, s_axi_rready, s_axi_rdata);
+
   // Output ports hold valid and data until taken
   logic hold_request_valid = 1'b0;
   logic [47:0] hold_request_data;
@@ -554,6 +600,7 @@ module mistley_tme_tb;
     end else begin
       // Take a request
       if (win_req_valid === 1'b1 && win_req_ready) begin
+        if (trace_beats > 0) $display("cycle %0d: request %s", cycle, describe_request(win_req_data));
         if (checks_enabled && core_reset_q) check_request(win_req_data);
         if (fetch_tail - fetch_head >= FETCH_QUEUE) fail("fetch queue overflow");
         fetch_request[fetch_tail % FETCH_QUEUE] = win_req_data;
@@ -566,12 +613,18 @@ module mistley_tme_tb;
       row_valid_next = win_row_valid;
       row_data_next = win_row_data;
       if (win_row_valid && win_row_ready === 1'b1) begin
+        if (trace_beats > 0) begin
+          trace_beats--;
+          $display("cycle %0d: window row %0d taken, pixels 0..3 %h", cycle, fetch_row, win_row_data[31:0]);
+        end
         row_valid_next = 1'b0;
         if (fetch_busy) begin
           fetch_row++;
           if (fetch_row == 24) fetch_busy = 1'b0;
         end
       end
+      // Drop the row held through reset, since no window is in progress
+      if (!fetch_busy) row_valid_next = 1'b0;
       if (!fetch_busy && fetch_head != fetch_tail && cycle >= fetch_due[fetch_head % FETCH_QUEUE]) begin
         fetch_x = $signed(fetch_request[fetch_head % FETCH_QUEUE][14:0]);
         fetch_y = $signed(fetch_request[fetch_head % FETCH_QUEUE][29:15]);
@@ -703,9 +756,9 @@ module mistley_tme_tb;
     endcase
   end
 
-  // AXI master. Outputs are sampled at the clk falling edge before each axi_clk rising edge, where nothing
-  // moves, and driven after the axi_clk rising edge (phase 0) or after its falling edge (phase 1), which is the
-  // clk rising edge between two axi_clk edges.
+  // AXI master. Every drive happens at a clk falling edge, in the first clk cycle of an axi_clk period (phase 0)
+  // or in the second (phase 1), because a drive at a rising edge races the flops in Verilator. The slave's
+  // outputs are sampled at the falling edge just before each axi_clk rising edge, where nothing moves.
   logic snap_awvalid;
   logic snap_awready;
   logic snap_wvalid;
@@ -725,8 +778,13 @@ module mistley_tme_tb;
   int read_results_at_data;
   int axi_phase_count [0:1] = '{0, 0};
 
-  task automatic axi_edge();
-    do @(negedge clk); while (axi_clk);
+  // Reach the clk falling edge in the first (phase 0) or second (phase 1) half of an axi_clk period
+  task automatic axi_wait_half(input bit phase);
+    do @(negedge clk); while (axi_clk == phase);
+  endtask
+
+  // Sample the port for the coming axi_clk rising edge
+  task automatic axi_sample();
     snap_awvalid = s_axi_awvalid;
     snap_awready = s_axi_awready;
     snap_wvalid = s_axi_wvalid;
@@ -741,7 +799,12 @@ module mistley_tme_tb;
     snap_rresp = s_axi_rresp;
     snap_rdata = s_axi_rdata;
     snap_results = result_count;
-    @(posedge axi_clk);
+  endtask
+
+  // Go from a drive point to the sample point of the same axi_clk period
+  task automatic axi_to_sample(input bit phase);
+    if (!phase) axi_wait_half(1'b1);
+    axi_sample();
   endtask
 
   function automatic bit next_phase();
@@ -769,16 +832,17 @@ module mistley_tme_tb;
     response_done = 1'b0;
     pending = 1'b0;
     timeout = 0;
-    axi_edge();
-    if (phase) @(negedge axi_clk);
-    s_axi_awaddr <= address;
-    s_axi_wdata <= data;
-    s_axi_wstrb <= 4'hF;
-    s_axi_awvalid <= address_delay == 0;
-    s_axi_wvalid <= data_delay == 0;
-    s_axi_bready <= !axi_random || chance(random_axi, 60);
     while (!response_done) begin
-      axi_edge();
+      axi_wait_half(phase);
+      s_axi_awaddr = address;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = !address_done && address_delay == 0;
+      s_axi_wvalid = !data_done && data_delay == 0;
+      s_axi_bready = !axi_random || chance(random_axi, 60);
+      if (address_delay > 0) address_delay--;
+      if (data_delay > 0) data_delay--;
+      axi_to_sample(phase);
       if (pending && (snap_awready || snap_wready))
         fail($sformatf("awready %b wready %b while a B response is pending", snap_awready, snap_wready));
       if (snap_bvalid && !pending) fail("B response before the write was complete");
@@ -794,12 +858,6 @@ module mistley_tme_tb;
         fail($sformatf("AXI write of 0x%03h timed out", address));
         response_done = 1'b1;
       end
-      if (phase) @(negedge axi_clk);
-      if (address_delay > 0) address_delay--;
-      if (data_delay > 0) data_delay--;
-      s_axi_awvalid <= !address_done && address_delay == 0;
-      s_axi_wvalid <= !data_done && data_delay == 0;
-      s_axi_bready <= !response_done && (!axi_random || chance(random_axi, 60));
     end
   endtask
 
@@ -815,13 +873,13 @@ module mistley_tme_tb;
     response_done = 1'b0;
     timeout = 0;
     data = '0;
-    axi_edge();
-    if (phase) @(negedge axi_clk);
-    s_axi_araddr <= address;
-    s_axi_arvalid <= address_delay == 0;
-    s_axi_rready <= !axi_random || chance(random_axi, 60);
     while (!response_done) begin
-      axi_edge();
+      axi_wait_half(phase);
+      s_axi_araddr = address;
+      s_axi_arvalid = !address_done && address_delay == 0;
+      s_axi_rready = !axi_random || chance(random_axi, 60);
+      if (address_delay > 0) address_delay--;
+      axi_to_sample(phase);
       if (address_done && snap_arready) fail("arready high while an R response is pending");
       if (snap_rvalid && !address_done) fail("R response before the read address was taken");
       if (snap_arvalid && snap_arready) begin
@@ -839,10 +897,6 @@ module mistley_tme_tb;
         fail($sformatf("AXI read of 0x%03h timed out", address));
         response_done = 1'b1;
       end
-      if (phase) @(negedge axi_clk);
-      if (address_delay > 0) address_delay--;
-      s_axi_arvalid <= !address_done && address_delay == 0;
-      s_axi_rready <= !response_done && (!axi_random || chance(random_axi, 60));
     end
   endtask
 
@@ -913,7 +967,17 @@ module mistley_tme_tb;
     logic [31:0] status;
     logic [31:0] value;
     int polls;
+    bit rewritten;
+    rewritten = 1'b0;
     while (result_count < result_total) begin
+      // Overwrite the parameters in mid picture, which must keep its shadow copy
+      if (rewrite_parameters && !rewritten && result_count > result_total / 3) begin
+        axi_write(ADDR_TARGET_DIST, 32'(range_random(random_axi, 0, 31)));
+        axi_write(ADDR_SAD_THRESHOLD, 32'(range_random(random_axi, 0, 65535)));
+        axi_write(ADDR_TILE_SIZE, {8'h0, 8'(range_random(random_axi, 0, 255)), 11'h0, 5'(range_random(random_axi, 0, 31))});
+        axi_write(ADDR_START_ROW, 32'(range_random(random_axi, 0, 63)));
+        rewritten = 1'b1;
+      end
       if (poll_during_picture) check_status_during_picture();
       else wait_cycles(64);
       if (cycle - last_progress_cycle > 40000) begin
@@ -1036,15 +1100,6 @@ module mistley_tme_tb;
     bit response_done;
     bit read_response_done;
     axi_write(ADDR_SAD_THRESHOLD, 32'h0000_1111);
-    axi_edge();
-    s_axi_awaddr <= ADDR_SAD_THRESHOLD;
-    s_axi_wdata <= 32'h0000_2222;
-    s_axi_araddr <= ADDR_SAD_THRESHOLD;
-    s_axi_awvalid <= 1'b1;
-    s_axi_wvalid <= 1'b1;
-    s_axi_arvalid <= 1'b1;
-    s_axi_bready <= 1'b1;
-    s_axi_rready <= 1'b1;
     address_done = 1'b0;
     data_done = 1'b0;
     read_done = 1'b0;
@@ -1053,8 +1108,18 @@ module mistley_tme_tb;
     write_edge = -1;
     read_edge = -1;
     edge_count = 0;
+    data = '0;
     while (!(response_done && read_response_done) && edge_count < 100) begin
-      axi_edge();
+      axi_wait_half(1'b0);
+      s_axi_awaddr = ADDR_SAD_THRESHOLD;
+      s_axi_wdata = 32'h0000_2222;
+      s_axi_araddr = ADDR_SAD_THRESHOLD;
+      s_axi_awvalid = !address_done;
+      s_axi_wvalid = !data_done;
+      s_axi_arvalid = !read_done;
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+      axi_to_sample(1'b0);
       edge_count++;
       if (snap_awvalid && snap_awready) address_done = 1'b1;
       if (snap_wvalid && snap_wready) data_done = 1'b1;
@@ -1068,11 +1133,6 @@ module mistley_tme_tb;
         read_response_done = 1'b1;
         data = snap_rdata;
       end
-      s_axi_awvalid <= !address_done;
-      s_axi_wvalid <= !data_done;
-      s_axi_arvalid <= !read_done;
-      s_axi_bready <= !response_done;
-      s_axi_rready <= !read_response_done;
     end
     if (!(response_done && read_response_done)) fail("write and read in one cycle did not complete");
     else if (write_edge == read_edge && data !== 32'h0000_1111)
@@ -1089,8 +1149,8 @@ module mistley_tme_tb;
     logic [31:0] status;
     logic [31:0] data;
     $display("cycle %0d: core reset for %0d cycles%s", cycle, length, mid_picture ? " in mid traffic" : "");
-    @(posedge clk);
-    rst_n <= 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
     wait_cycles(2);
     scoreboard_armed = 1'b0;
     wait_cycles(6);
@@ -1099,8 +1159,8 @@ module mistley_tme_tb;
       fail($sformatf("STATUS in core reset reads 0x%08h, expected core_reset and not busy", status));
     expect_register(ADDR_ID, ID_VALUE, "ID in core reset");
     wait_cycles(length > 30 ? length - 30 : 1);
-    @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     axi_read(ADDR_STATUS, data);
     wait_cycles(16);
     axi_read(ADDR_STATUS, status);
@@ -1119,31 +1179,38 @@ module mistley_tme_tb;
     int first_edge;
     logic [31:0] data;
     $display("cycle %0d: AXI reset for %0d axi_clk cycles", cycle, length);
-    axi_edge();
-    s_axi_awaddr <= ADDR_SAD_THRESHOLD;
-    s_axi_wdata <= 32'h0000_00AB;
-    s_axi_araddr <= ADDR_ID;
-    s_axi_awvalid <= 1'b1;
-    s_axi_wvalid <= 1'b1;
-    s_axi_arvalid <= 1'b1;
-    s_axi_bready <= 1'b1;
-    s_axi_rready <= 1'b1;
-    axi_rst_n <= 1'b0;
-    repeat (length) axi_edge();
-    axi_rst_n <= 1'b1;
+    axi_wait_half(1'b0);
+    s_axi_awaddr = ADDR_SAD_THRESHOLD;
+    s_axi_wdata = 32'h0000_00AB;
+    s_axi_araddr = ADDR_ID;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    axi_rst_n = 1'b0;
+    repeat (length) axi_wait_half(1'b0);
+    axi_rst_n = 1'b1;
 
-    // The edge that samples the pin high still sees the domain in reset
-    axi_edge();
+    // Edge 0 samples the pin high with the domain still in reset; edge 1 is the first cycle after it
     address_done = 1'b0;
     data_done = 1'b0;
     read_done = 1'b0;
     response_done = 1'b0;
     read_response_done = 1'b0;
-    edge_count = 0;
+    edge_count = -1;
     first_edge = -1;
     data = '0;
     while (!(response_done && read_response_done) && edge_count < 100) begin
-      axi_edge();
+      if (edge_count >= 0) begin
+        axi_wait_half(1'b0);
+        s_axi_awvalid = !address_done;
+        s_axi_wvalid = !data_done;
+        s_axi_arvalid = !read_done;
+        s_axi_bready = !response_done;
+        s_axi_rready = !read_response_done;
+      end
+      axi_to_sample(1'b0);
       edge_count++;
       if ((snap_awvalid && snap_awready) || (snap_wvalid && snap_wready) || (snap_arvalid && snap_arready))
         if (first_edge < 0) first_edge = edge_count;
@@ -1155,15 +1222,10 @@ module mistley_tme_tb;
         read_response_done = 1'b1;
         data = snap_rdata;
       end
-      s_axi_awvalid <= !address_done;
-      s_axi_wvalid <= !data_done;
-      s_axi_arvalid <= !read_done;
-      s_axi_bready <= !response_done;
-      s_axi_rready <= !read_response_done;
     end
     if (!(response_done && read_response_done)) fail("access held through the AXI reset did not complete");
     if (data !== ID_VALUE) fail($sformatf("ID read after the AXI reset returned 0x%08h", data));
-    $display("cycle %0d: access after the AXI reset taken at axi_clk edge %0d after the reset ended", cycle,
+    $display("cycle %0d: access held through the AXI reset taken at axi_clk edge %0d after the reset ended", cycle,
              first_edge);
     expect_register(ADDR_SAD_THRESHOLD, 32'h0000_00AB, "SAD_THRESHOLD after the AXI reset");
     expect_register(ADDR_TARGET_DIST, 32'h0, "TARGET_DIST after the AXI reset");
@@ -1187,6 +1249,7 @@ module mistley_tme_tb;
     axi_alternate_phase = 1'b1;
     poll_during_picture = 1'b1;
     random_latency = 1'b1;
+    rewrite_parameters = 1'b1;
   endtask
 
   task automatic scenario_core_reset();
@@ -1217,14 +1280,17 @@ module mistley_tme_tb;
     expect_idle("after a core reset that followed three starts");
     stream_armed = 1'b0;
 
-    // Reset while windows stream in a longer picture
-    load_case("partial");
+    // Resets at random points of a picture with many fallback hops
+    load_case("fallback_p8");
     program_case();
-    start_picture();
-    wait_results(12);
-    core_reset_pulse(60, 1'b1);
-    stream_armed = 1'b1;
-    expect_idle("after a core reset that followed four starts");
+    for (int k = 0; k < 3; k++) begin
+      start_picture();
+      wait_results(range_random(random_axi, 1, 60));
+      wait_cycles(range_random(random_axi, 0, 150));
+      core_reset_pulse(range_random(random_axi, 32, 90), 1'b1);
+      stream_armed = 1'b1;
+      expect_idle("after a core reset in mid traffic");
+    end
     start_picture();
     finish_picture();
   endtask
@@ -1254,6 +1320,14 @@ module mistley_tme_tb;
     axi_reset_pulse(6);
     expect_idle("after an AXI reset that followed four starts");
 
+    // Reset in mid traffic of a picture that starts below the first CTU row
+    load_case("range");
+    program_case();
+    start_picture();
+    wait_results(60);
+    axi_reset_pulse(9);
+    finish_picture();
+
     // Reset in mid traffic of a longer picture
     load_case("ties");
     program_case();
@@ -1277,6 +1351,34 @@ module mistley_tme_tb;
     axi_read(ADDR_STATUS, status);
     if (status[0] !== 1'b0) fail("a start written during the picture started another one");
     run_case(second);
+  endtask
+
+  // Several pictures with different parameters, back to back
+  task automatic scenario_mixed();
+    run_case("partial");
+    run_case("range");
+    run_case("small");
+    run_case("fallback_m3");
+  endtask
+
+  // Resets of either domain at random points of one long picture
+  task automatic scenario_resets();
+    load_case("workload");
+    program_case();
+    start_picture();
+    for (int k = 1; k <= 3; k++) begin
+      wait_results(k * 30 + range_random(random_axi, 0, 20));
+      axi_reset_pulse(range_random(random_axi, 2, 30));
+      program_case();
+    end
+    wait_results(130);
+    core_reset_pulse(range_random(random_axi, 32, 90), 1'b1);
+    stream_armed = 1'b1;
+    expect_idle("after a core reset in the workload");
+    start_picture();
+    wait_results(20);
+    axi_reset_pulse(3);
+    finish_picture();
   endtask
 
   initial begin
@@ -1303,7 +1405,10 @@ module mistley_tme_tb;
     axi_alternate_phase = 1'b0;
     poll_during_picture = 1'b0;
     random_latency = 1'b0;
+    rewrite_parameters = 1'b0;
     watchdog_cycles = 400000;
+    if (!$value$plusargs("trace=%d", trace_beats)) trace_beats = 0;
+    if (!$value$plusargs("trace_axi=%d", trace_axi_cycles)) trace_axi_cycles = 0;
     $display("test %s, seed %0d", test_name, seed);
 
     // Load a case before reset so that the sources have data to hold
@@ -1312,12 +1417,12 @@ module mistley_tme_tb;
     // Hold both resets, then release them
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
     checks_enabled = 1'b1;
-    repeat (12) @(posedge clk);
-    @(posedge axi_clk);
-    rst_n <= 1'b1;
-    axi_rst_n <= 1'b1;
+    repeat (12) @(negedge clk);
+    axi_wait_half(1'b0);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
     wait_cycles(4);
     $display("cycle %0d: resets released, clk period %0.3f ns", cycle, period_ns);
 
@@ -1357,15 +1462,39 @@ module mistley_tme_tb;
       end
       "core_reset": begin
         configure_random(75, 75, 75, 75, 75);
+        rewrite_parameters = 1'b0;
         scenario_core_reset();
       end
       "axi_reset": begin
         configure_random(75, 75, 75, 75, 75);
+        rewrite_parameters = 1'b0;
         scenario_axi_reset();
+      end
+      "mixed": begin
+        configure_random(range_random(random_row, 15, 45), range_random(random_request, 15, 45),
+                         range_random(random_ctu, 15, 45), range_random(random_field, 15, 45),
+                         range_random(random_hop, 15, 45));
+        scenario_mixed();
+      end
+      "resets": begin
+        configure_random(70, 70, 70, 70, 70);
+        rewrite_parameters = 1'b0;
+        scenario_resets();
+      end
+      "pressure": begin
+        configure_random(60, 90, 60, 60, 100);
+        request_pattern = PATTERN_LONG;
+        hop_pattern = PATTERN_LONG;
+        run_case("workload");
       end
       default: fail({"unknown test ", test_name});
     endcase
 
+    $display("edges checked in reset: core %0d, AXI %0d", core_reset_edges, axi_reset_edges);
+    $display("results held by hop_ready: %0d edges, longest %0d; requests held by win_req_ready: %0d edges, longest %0d",
+             hop_stall_edges, hop_stall_longest, request_stall_edges, request_stall_longest);
+    $display("input beats waiting for ready: window rows %0d, CTU %0d, field %0d edges", row_wait_edges,
+             ctu_wait_edges, field_wait_edges);
     if (turnaround_worst >= 0) $display("FIGURE turnaround_cycles %0d", turnaround_worst);
     $display("AXI transactions at phase 0: %0d, at phase 1: %0d", axi_phase_count[0], axi_phase_count[1]);
     bench_done = 1'b1;
