@@ -12,7 +12,8 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
-export MTME_FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Leave scan_en free in the flow's timing, so that its buffer tree and the shift paths are repaired too
 export SCAN_ENABLE_FREE = 1
 
 # SRAM macros
@@ -38,6 +39,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export CORE_UTILIZATION_TARGET = 0.53
 export CORE_MARGIN_UM = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/core_size.tcl
+
+# The pin script runs as FOOTPRINT_TCL, right after the tracks are made, so the flow's own pin placer is skipped
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
@@ -51,9 +54,6 @@ export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 0
-
-# Clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
 
 # Threads
 export NUM_CORES ?= 4
