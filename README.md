@@ -22,7 +22,8 @@ typical-only views with a 10% derate, so those figures are estimates.
 
 ## Status
 Closed: specification documents, reference model and cases, RTL, self-checking bench (all runs pass, mutants pass
-with 4 survivors), constraints, flow through placement (run p1).
+with 4 survivors), constraints, flow through placement (run p2), where `signoff --early` ends
+SIGNOFF PARTIAL with lock, taps, exceptions, constrained and sdc passing, and the floorplan check passes.
 Open: placed WNS misses the -47 ps aim; CI runs only the model tests and `signoff run --only lock,design,bench`, not yet the flow,
 `--early` or the floorplan check; scan stitching, clock trees, routing and sign-off are not started.
 
