@@ -92,6 +92,8 @@ module mtme_chain_sequencer (
   logic [13:0] center_y [2];
   logic [13:0] fallback_x [2];
   logic [13:0] fallback_y [2];
+  logic [14:0] request_left_q [2];
+  logic [14:0] request_top_q [2];
   logic [1:0]  col_offset [2];
   logic [3:0]  turnaround_count [2];
 
@@ -132,7 +134,7 @@ module mtme_chain_sequencer (
   logic        block_finished;
   logic [1:0]  result_kind;
 
-  // Target distance
+  // Decode the target distance
   assign target_negated = -target_dist;
   assign target_magnitude = target_dist[4] ? target_negated[3:0] : target_dist[3:0];
   assign first_distance = target_dist[4] ? 5'h1F : 5'h01;
@@ -141,7 +143,7 @@ module mtme_chain_sequencer (
   assign admit_slot = occupied[0];
   assign block_admit = admitting && !(occupied[0] && occupied[1]) && block_valid && entry_valid && scaler_ready;
 
-  // Request selection, hop requests apart from first requests
+  // Split pending requests into hop requests and first requests
   for (genvar s = 0; s < 2; s++) begin : g_request_class
     assign first_hop[s] = (hop[s] == 4'd1) && !fallback_phase[s];
     assign hop_pending[s] = request_pending[s] && !first_hop[s];
@@ -153,9 +155,9 @@ module mtme_chain_sequencer (
   assign hop_request_valid = hop_pending[0] || hop_pending[1];
   assign admit_request_valid = admit_pending[0] || admit_pending[1];
 
-  // Form the window corner of the next hop
-  assign request_left = origin_x[hop_request_slot] + {center_x[hop_request_slot][13], center_x[hop_request_slot]};
-  assign request_top = origin_y[hop_request_slot] + {center_y[hop_request_slot][13], center_y[hop_request_slot]};
+  // Select the window corner of the next hop
+  assign request_left = request_left_q[hop_request_slot];
+  assign request_top = request_top_q[hop_request_slot];
   assign hop_negated = -{1'b0, hop[hop_request_slot]};
   assign request_distance = fallback_phase[hop_request_slot] ? target_dist : (target_dist[4] ? hop_negated : {1'b0, hop[hop_request_slot]});
 
@@ -182,7 +184,7 @@ module mtme_chain_sequencer (
     2'b00
   };
 
-  // Hop start, alternating when both slots have a window
+  // Start a hop, alternating when both slots have a window
   for (genvar s = 0; s < 2; s++) begin : g_candidate
     assign candidate[s] = window_ready[s] && fallback_valid[s];
   end
@@ -200,7 +202,7 @@ module mtme_chain_sequencer (
   assign search_center_y = center_y[pick];
   assign search_tag = {15'd0, pick};
 
-  // Update stage
+  // Judge the finished hop
   assign done_slot = search_done_tag[0];
   assign best_x = search_best_x;
   assign best_y = search_best_y;
@@ -310,6 +312,18 @@ module mtme_chain_sequencer (
       end
     end
 
+    // Add the new center to the origin while the center is loaded
+    // The window request then leaves from registers, because win_req_ready arrives late and only enables the port.
+    always_ff @(posedge clk) begin
+      if (done_here && chain_fail) begin
+        request_left_q[s] <= origin_x[s] + {fallback_x[s][13], fallback_x[s]};
+        request_top_q[s] <= origin_y[s] + {fallback_y[s][13], fallback_y[s]};
+      end else if (done_here) begin
+        request_left_q[s] <= origin_x[s] + {search_best_x[13], search_best_x};
+        request_top_q[s] <= origin_y[s] + {search_best_y[13], search_best_y};
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (hop_request_taken && (hop_request_slot == s)) begin
         col_offset[s] <= request_left[1:0];
@@ -343,7 +357,7 @@ module mtme_chain_sequencer (
     end
   end
 
-  // Count the presenting cycle's predecessor, saturating
+  // Include the cycle that loads the port, saturating at 15
   assign sample_count = (turnaround_count[hop_request_slot] == 4'd15) ? 4'd15 : turnaround_count[hop_request_slot] + 4'd1;
 
   always_ff @(posedge clk) begin

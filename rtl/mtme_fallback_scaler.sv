@@ -19,7 +19,6 @@ module mtme_fallback_scaler (
     IDLE,
     DIVIDE,
     SCALE,
-    FACTOR,
     CLIP,
     MULTIPLY,
     ROUND,
@@ -42,7 +41,7 @@ module mtme_fallback_scaler (
   logic               sign_x;
   logic               sign_y;
   logic               dsf_negative;
-  logic [29:0]        multiplicand;
+  logic [12:0]        multiplicand;
   logic [29:0]        accumulator_x;
   logic [29:0]        accumulator_y;
   logic signed [15:0] scaled_x;
@@ -50,12 +49,11 @@ module mtme_fallback_scaler (
 
   logic [4:0]         trial;
   logic               quotient_bit;
-  logic signed [29:0] factor_sum;
   logic signed [23:0] factor_shifted;
-  logic signed [12:0] dsf;
-  logic [12:0]        dsf_negated;
-  logic [29:0]        rounded_sum_x;
-  logic [29:0]        rounded_sum_y;
+  logic [12:0]        factor_negated;
+  logic [12:0]        dsf_magnitude;
+  logic [14:0]        partial_x;
+  logic [14:0]        partial_y;
   logic [21:0]        rounded_x;
   logic [21:0]        rounded_y;
   logic [15:0]        rounded_x_negated;
@@ -77,26 +75,29 @@ module mtme_fallback_scaler (
   assign trial = {remainder, quotient[14]} - divisor;
   assign quotient_bit = {remainder, quotient[14]} >= divisor;
 
-  // Distance scale factor, clipped
-  assign factor_sum = accumulator_x;
-  assign factor_shifted = factor_sum[29:6];
-  assign dsf_negated = -dsf;
+  // Clip the distance scale factor and take its magnitude
+  assign factor_shifted = {{10{accumulator_x[19]}}, accumulator_x[19:6]};
+  assign factor_negated = -factor_shifted[12:0];
 
   always_comb begin
     if (factor_shifted > 24'sd4095) begin
-      dsf = 13'sd4095;
+      dsf_magnitude = 13'd4095;
     end else if (factor_shifted < -24'sd4096) begin
-      dsf = -13'sd4096;
+      dsf_magnitude = 13'd4096;
+    end else if (factor_shifted[23]) begin
+      dsf_magnitude = factor_negated;
     end else begin
-      dsf = factor_shifted[12:0];
+      dsf_magnitude = factor_shifted[12:0];
     end
   end
 
-  // Rounded magnitudes
-  assign rounded_sum_x = accumulator_x + 30'd127;
-  assign rounded_sum_y = accumulator_y + 30'd127;
-  assign rounded_x = rounded_sum_x[29:8];
-  assign rounded_y = rounded_sum_y[29:8];
+  // Add the multiplicand into the upper half, which then shifts right
+  assign partial_x = {1'b0, accumulator_x[29:16]} + (magnitude_x[0] ? {2'b00, multiplicand} : 15'd0);
+  assign partial_y = {1'b0, accumulator_y[29:16]} + (magnitude_y[0] ? {2'b00, multiplicand} : 15'd0);
+
+  // Rounded magnitudes, the accumulators having started at 127
+  assign rounded_x = accumulator_x[29:8];
+  assign rounded_y = accumulator_y[29:8];
   assign rounded_x_negated = -rounded_x[15:0];
   assign rounded_y_negated = -rounded_y[15:0];
 
@@ -132,11 +133,8 @@ module mtme_fallback_scaler (
         SCALE: begin
           step <= step + 5'd1;
           if (step == 5'd3) begin
-            state <= FACTOR;
+            state <= CLIP;
           end
-        end
-        FACTOR: begin
-          state <= CLIP;
         end
         CLIP: begin
           step <= 5'd0;
@@ -153,6 +151,9 @@ module mtme_fallback_scaler (
         end
         CENTER: begin
           done <= 1'b1;
+          state <= IDLE;
+        end
+        default: begin
           state <= IDLE;
         end
       endcase
@@ -173,7 +174,7 @@ module mtme_fallback_scaler (
           sign_y <= mv_y[15];
           magnitude_x <= mv_x[15] ? mv_x_negated : mv_x;
           magnitude_y <= mv_y[15] ? mv_y_negated : mv_y;
-          accumulator_x <= 30'd0;
+          accumulator_x <= 30'd32;
           if (!inter || (td == 5'd0)) begin
             scaled_x <= 16'sd0;
             scaled_y <= 16'sd0;
@@ -192,33 +193,23 @@ module mtme_fallback_scaler (
         quotient <= {3'b000, quotient[13:0], quotient_bit};
       end
       SCALE: begin
-        if (tb_magnitude[0]) begin
-          accumulator_x <= accumulator_x + {12'd0, quotient};
+        if (tb_magnitude[0] && factor_negative) begin
+          accumulator_x[19:0] <= accumulator_x[19:0] - {2'b00, quotient};
+        end else if (tb_magnitude[0]) begin
+          accumulator_x[19:0] <= accumulator_x[19:0] + {2'b00, quotient};
         end
         quotient <= {quotient[16:0], 1'b0};
         tb_magnitude <= {1'b0, tb_magnitude[3:1]};
       end
-      FACTOR: begin
-        if (factor_negative) begin
-          accumulator_x <= 30'd32 - accumulator_x;
-        end else begin
-          accumulator_x <= accumulator_x + 30'd32;
-        end
-      end
       CLIP: begin
-        dsf_negative <= dsf[12];
-        multiplicand <= {17'd0, dsf[12] ? dsf_negated : dsf};
-        accumulator_x <= 30'd0;
-        accumulator_y <= 30'd0;
+        dsf_negative <= factor_shifted[23];
+        multiplicand <= dsf_magnitude;
+        accumulator_x <= {14'd127, 16'd0};
+        accumulator_y <= {14'd127, 16'd0};
       end
       MULTIPLY: begin
-        if (magnitude_x[0]) begin
-          accumulator_x <= accumulator_x + multiplicand;
-        end
-        if (magnitude_y[0]) begin
-          accumulator_y <= accumulator_y + multiplicand;
-        end
-        multiplicand <= {multiplicand[28:0], 1'b0};
+        accumulator_x <= {partial_x, accumulator_x[15:1]};
+        accumulator_y <= {partial_y, accumulator_y[15:1]};
         magnitude_x <= {1'b0, magnitude_x[15:1]};
         magnitude_y <= {1'b0, magnitude_y[15:1]};
       end

@@ -28,6 +28,7 @@ module mtme_result_queue (
   assign transfer = hop_valid && hop_ready;
 
   // Count entries from reservation until they leave the port
+  // The two queue entries and the output register give room for three results.
   assign reserve_ok = reserved != 2'd3;
   assign empty = reserved == 2'd0;
 

@@ -59,7 +59,8 @@ module mtme_window_fill (
   assign write = row_valid && row_ready;
   assign last_row = row == 5'd23;
 
-  // Outstanding buffer ids
+  // Queue the buffer ids of sent requests
+  // Two entries are enough, because a slot requests its next window only after its hop has run.
   always_ff @(posedge clk) begin
     if (request_push) begin
       pending[write_pointer] <= request_buffer;
