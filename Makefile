@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/mistley_tme.toml
 THREADS ?= 8
 
-.PHONY: all cases test-model bench mutants early check-floorplan ci signoff clean
+.PHONY: all cases test-model bench mutants early check-floorplan check-placed ci signoff clean
 
 all: place
 
@@ -36,6 +36,23 @@ early: place
 # Floorplan, pin and scan targets on the placed database
 check-floorplan: place
 	$(FLOORPLAN_CHECK)
+
+# Unconstrained endpoints, constraints that match nothing, illegal cells or macros and loose supplies, in each mode
+CHECK_PLACED_LOGS = $(FLOW_WORK)/logs/asap7/mistley_tme/$(FLOW_VARIANT)
+
+check-placed: place
+	@for mode in func shift; do \
+	    echo "check-placed: $$mode mode"; \
+	    log=$(CHECK_PLACED_LOGS)/check_placed_$$mode.log; \
+	    rm -f $$log; \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode \
+	        GATE_ODB=$(PLACED_ODB) GATE_SDC=$(or $(CHECK_PLACED_SDC),$(FLOW_PROJECT)/constraints/$$mode.sdc) > /dev/null; \
+	    grep '^check_placed: ' $$log; \
+	    if grep -E '\[(WARNING|ERROR) STA-[0-9]+\] .* not found\.$$' $$log; then \
+	        echo "check-placed: $$mode constraints name objects that do not exist"; exit 1; \
+	    fi; \
+	    grep -q '^check_placed: all passed' $$log || { echo "check-placed: $$mode failed"; exit 1; }; \
+	done
 
 ci: test-model bench
 

@@ -18,6 +18,7 @@ if {![info exists ::layout_image_drawing]} {
     }
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Shape Types/*" visible true
-    save_image -width 2000 $::env(IMAGE_FILE)
+    set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1000}]
+    save_image -width $width $::env(IMAGE_FILE)
     puts "layout_image: wrote $::env(IMAGE_FILE)"
 }
