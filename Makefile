@@ -18,7 +18,7 @@ cases:
 test-model:
 	$(PYTHON) -m pytest -q model
 	$(PYTHON) model/gen_cases.py --out build/cases_check
-	diff -r -x floorplan_bad tests/cases build/cases_check
+	diff -r -x floorplan_bad -x placed_bad tests/cases build/cases_check
 
 # Lock, design description and the self-checking bench
 bench:
