@@ -38,7 +38,9 @@ Power
 The block's supply pins are its M7 straps (``VDD`` and ``VSS``). It uses M1 to M7 for signals and its own grid and
 leaves M8 and M9 to the top. The top's M8 straps must cross the block at a pitch of 12.96 um for each rail and
 connect to every M7 strap of that rail at each crossing. The block's IR analysis assumes feed points at exactly
-those crossings, so a coarser M8 pitch voids its IR figure.
+those crossings, with the first ``VDD`` strap 3.24 um above the die's lower edge and each ``VSS`` strap 6.48 um
+above a ``VDD`` strap, so a coarser M8 pitch voids its IR figure. The feed points are written into the sign-off
+configuration by ``scripts/ir_sources.tcl`` from the block's own M7 straps (21 for each rail, 189 points each).
 
 IR drop
 =======
