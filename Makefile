@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/mistley_tme.toml
 THREADS ?= 8
 
-.PHONY: all cases test-model bench mutants early check-floorplan check-placed ci signoff clean
+.PHONY: all cases test-model bench mutants early check-floorplan check-placed views four-state ci signoff clean
 
 all: place
 
@@ -23,6 +23,10 @@ test-model:
 # Lock, design description and the self-checking bench
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+
+# No control output unknown after reset, in a four-state simulation
+four-state:
+	scripts/four_state_sim.sh
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants -j $(THREADS)
@@ -53,6 +57,22 @@ check-placed: place
 	    fi; \
 	    grep -q '^check_placed: all passed' $$log || { echo "check-placed: $$mode failed"; exit 1; }; \
 	done
+
+# Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode
+VIEWS_DIR = $(abspath build/views)
+
+views: final
+	@mkdir -p $(VIEWS_DIR)
+	@for step in slow fast func shift; do \
+	    echo "views: $$step"; \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$step \
+	        VIEWS_STEP=$$step VIEWS_DIR=$(VIEWS_DIR) PROJECT_DIR=$(FLOW_PROJECT) \
+	        $$(case $$step in slow|fast) echo CORNERS=$$step;; esac) > /dev/null \
+	        && grep -q '^write_views: done' $(CHECK_PLACED_LOGS)/views_$$step.log \
+	        || { echo "views: $$step failed, see $(CHECK_PLACED_LOGS)/views_$$step.log"; exit 1; }; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/mistley_tme.gds
+	@ls $(VIEWS_DIR)
 
 ci: test-model bench
 

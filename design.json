@@ -71,7 +71,10 @@
       "+test=fallback +seed=4",
       "+test=ties +seed=5",
       "+test=core_reset +seed=6",
-      "+test=axi_reset +seed=7"
+      "+test=axi_reset +seed=7",
+      "+test=mixed +seed=8",
+      "+test=resets +seed=9",
+      "+test=pressure +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

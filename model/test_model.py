@@ -198,7 +198,7 @@ def test_case_files_round_trip(tmp_path):
     _, memory = read_hex(tmp_path / "frames.hex")
     loaded = {}
     for distance in model.used_distances(target):
-        base = (distance + 8) * 65536
+        base = (distance + 8) * gen_cases.PICTURE_STRIDE
         values = [memory[base + index] for index in range(tile.width * tile.height)]
         loaded[distance] = np.array(values, dtype=np.uint8).reshape(tile.height, tile.width)
     field_words, _ = read_hex(tmp_path / "field.hex")

@@ -17,13 +17,15 @@ module mistley_tme_tb;
   localparam logic [31:0] ID_VALUE = 32'h4D544D45;
 
   // Case storage
-  localparam int FRAME_WORDS = 17 * 65536;
+  localparam int PICTURE_STRIDE = 262144;
+  localparam int FRAME_WORDS = 17 * PICTURE_STRIDE;
   localparam int MAX_BLOCKS = 1024;
   localparam int MAX_RESULTS = 8192;
   localparam int MAX_CTUS = 512;
   localparam int FETCH_QUEUE = 64;
   localparam int MAX_ERRORS = 6;
   localparam int TURNAROUND_LIMIT = 11;
+  localparam int FIELD_RING = 512;
 
   // Port pattern kinds
   localparam int PATTERN_ALWAYS = 0;
@@ -195,6 +197,8 @@ module mistley_tme_tb;
   int request_count;
   int result_count;
   int fallback_seen;
+  int blocks_requested;
+  int field_ahead_max;
   longint first_result_cycle;
   longint last_result_cycle;
   longint last_progress_cycle;
@@ -258,7 +262,7 @@ module mistley_tme_tb;
     int cy;
     cx = (x < 0) ? 0 : (x > picture_width - 1) ? picture_width - 1 : x;
     cy = (y < 0) ? 0 : (y > picture_height - 1) ? picture_height - 1 : y;
-    return frames[(distance + 8) * 65536 + cy * picture_width + cx];
+    return frames[(distance + 8) * PICTURE_STRIDE + cy * picture_width + cx];
   endfunction
 
   // Case loading
@@ -270,7 +274,7 @@ module mistley_tme_tb;
     return 1'b1;
   endfunction
 
-  task automatic load_case(input string name);
+  task automatic load_case_step(input string name);
     string base;
     int rows_in_ctu;
     int blocks_per_ctu;
@@ -391,6 +395,10 @@ module mistley_tme_tb;
       if (!core_reset_q2 && (win_req_valid !== 1'b0 || hop_valid !== 1'b0))
         fail($sformatf("core in reset: win_req_valid %b hop_valid %b", win_req_valid, hop_valid));
     end
+
+    // Check that the window row port is open in the first cycle after the reset
+    if (checks_enabled && core_reset_q && !core_reset_q2 && win_row_ready !== 1'b1)
+      fail($sformatf("win_row_ready %b in the first cycle after the core reset", win_row_ready));
   end
 
   always @(posedge axi_clk) begin
@@ -539,6 +547,7 @@ module mistley_tme_tb;
     if ((value & ~48'h0018_0000_0000) != expected)
       fail($sformatf("request #%0d, %s hop %0d: got %s, expected %s", request_count, describe_block(g),
                      requests_seen[g] + 1, describe_request(value), describe_request(expected)));
+    if (requests_seen[g] == 0) blocks_requested++;
     requests_seen[g]++;
     request_count++;
     last_progress_cycle = cycle;
@@ -723,6 +732,7 @@ module mistley_tme_tb;
       if (fld_valid && fld_ready === 1'b1) begin
         field_valid_next = 1'b0;
         field_sent++;
+        if (field_sent - blocks_requested > field_ahead_max) field_ahead_max = field_sent - blocks_requested;
       end
       if (stream_armed && !field_valid_next && field_sent < block_total
           && (field_pattern == PATTERN_ALWAYS || chance(random_field, field_percent))) begin
@@ -815,7 +825,7 @@ module mistley_tme_tb;
     return phase;
   endfunction
 
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+  task automatic axi_master_write(input logic [11:0] address, input logic [31:0] data);
     bit phase;
     int address_delay;
     int data_delay;
@@ -861,7 +871,7 @@ module mistley_tme_tb;
     end
   endtask
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+  task automatic axi_master_read(input logic [11:0] address, output logic [31:0] data);
     bit phase;
     int address_delay;
     bit address_done;
@@ -900,6 +910,36 @@ module mistley_tme_tb;
     end
   endtask
 
+  // Run every access in one process. Verilator inlines each task call, so this keeps one copy of each
+  // access and keeps the bench build short.
+  bit axi_pending = 1'b0;
+  bit axi_pending_write;
+  logic [11:0] axi_pending_address;
+  logic [31:0] axi_pending_data;
+
+  initial forever begin
+    wait (axi_pending);
+    if (axi_pending_write) axi_master_write(axi_pending_address, axi_pending_data);
+    else axi_master_read(axi_pending_address, axi_pending_data);
+    axi_pending = 1'b0;
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+    axi_pending_write = 1'b1;
+    axi_pending_address = address;
+    axi_pending_data = data;
+    axi_pending = 1'b1;
+    wait (!axi_pending);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    axi_pending_write = 1'b0;
+    axi_pending_address = address;
+    axi_pending = 1'b1;
+    wait (!axi_pending);
+    data = axi_pending_data;
+  endtask
+
   task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string name);
     logic [31:0] data;
     axi_read(address, data);
@@ -911,7 +951,7 @@ module mistley_tme_tb;
   endtask
 
   // Picture control
-  task automatic program_case();
+  task automatic program_case_step();
     axi_write(ADDR_TARGET_DIST, params[0]);
     axi_write(ADDR_SAD_THRESHOLD, params[1]);
     axi_write(ADDR_TILE_SIZE, params[2]);
@@ -933,6 +973,8 @@ module mistley_tme_tb;
     request_count = 0;
     result_count = 0;
     fallback_seen = 0;
+    blocks_requested = 0;
+    field_ahead_max = 0;
     first_result_cycle = 0;
     last_result_cycle = 0;
     last_progress_cycle = cycle;
@@ -963,7 +1005,7 @@ module mistley_tme_tb;
   endtask
 
   // Wait for every result, then for busy to fall, and check the counters
-  task automatic finish_picture();
+  task automatic finish_picture_step();
     logic [31:0] status;
     logic [31:0] value;
     int polls;
@@ -1001,10 +1043,20 @@ module mistley_tme_tb;
     axi_read(ADDR_TURNAROUND_MAX, value);
     $display("TURNAROUND_MAX %0d", value);
     if (int'(value) > TURNAROUND_LIMIT) fail($sformatf("TURNAROUND_MAX %0d above %0d", value, TURNAROUND_LIMIT));
+    if (result_total > block_total && value == 0)
+      fail($sformatf("TURNAROUND_MAX 0 after %0d requests beyond the first of each block", result_total - block_total));
     if (int'(value) > turnaround_worst) turnaround_worst = int'(value);
     if (ctu_beats_sent != 16 * block_total) fail($sformatf("%0d CTU beats taken, expected %0d", ctu_beats_sent,
                                                             16 * block_total));
     if (field_sent != block_total) fail($sformatf("%0d field entries taken, expected %0d", field_sent, block_total));
+
+    // Check the ring depth on pictures long enough to fill it
+    if (block_total > FIELD_RING + 64) begin
+      $display("field entries taken ahead of the blocks' first requests: at most %0d", field_ahead_max);
+      if (field_ahead_max < FIELD_RING)
+        fail($sformatf("the field source got only %0d entries ahead, expected a full ring of %0d", field_ahead_max,
+                       FIELD_RING));
+    end
 
     // Check that the idle engine takes nothing more
     wait_cycles(8);
@@ -1028,7 +1080,7 @@ module mistley_tme_tb;
   endtask
 
   // Check that no picture starts for a while
-  task automatic expect_idle(input string reason);
+  task automatic expect_idle_step(input string reason);
     logic [31:0] status;
     int requests_before;
     int beats_before;
@@ -1044,7 +1096,7 @@ module mistley_tme_tb;
   endtask
 
   // Registers, unmapped addresses and rejected starts
-  task automatic check_registers();
+  task automatic check_registers_step();
     logic [31:0] value;
     $display("cycle %0d: register checks", cycle);
     expect_register(ADDR_ID, ID_VALUE, "ID");
@@ -1089,7 +1141,7 @@ module mistley_tme_tb;
   endtask
 
   // A write and a read of one register in one cycle
-  task automatic check_same_cycle();
+  task automatic check_same_cycle_step();
     logic [31:0] data;
     int edge_count;
     int write_edge;
@@ -1145,7 +1197,7 @@ module mistley_tme_tb;
   endtask
 
   // Core reset alone in mid traffic
-  task automatic core_reset_pulse(input int length, input bit mid_picture);
+  task automatic core_reset_pulse_step(input int length, input bit mid_picture);
     logic [31:0] status;
     logic [31:0] data;
     $display("cycle %0d: core reset for %0d cycles%s", cycle, length, mid_picture ? " in mid traffic" : "");
@@ -1169,19 +1221,23 @@ module mistley_tme_tb;
   endtask
 
   // AXI reset alone, with a write and a read held through it
-  task automatic axi_reset_pulse(input int length);
+  task automatic axi_reset_pulse_step(input int length, input bit hold_start);
     bit address_done;
     bit data_done;
     bit read_done;
     bit response_done;
     bit read_response_done;
     int edge_count;
-    int first_edge;
+    int address_edge;
+    int data_edge;
+    int read_edge;
     logic [31:0] data;
-    $display("cycle %0d: AXI reset for %0d axi_clk cycles", cycle, length);
+    logic [31:0] status;
+    $display("cycle %0d: AXI reset for %0d axi_clk cycles, %s held", cycle, length,
+             hold_start ? "a start" : "a write");
     axi_wait_half(1'b0);
-    s_axi_awaddr = ADDR_SAD_THRESHOLD;
-    s_axi_wdata = 32'h0000_00AB;
+    s_axi_awaddr = hold_start ? ADDR_CONTROL : ADDR_SAD_THRESHOLD;
+    s_axi_wdata = hold_start ? 32'h0000_0001 : 32'h0000_00AB;
     s_axi_araddr = ADDR_ID;
     s_axi_awvalid = 1'b1;
     s_axi_wvalid = 1'b1;
@@ -1199,7 +1255,9 @@ module mistley_tme_tb;
     response_done = 1'b0;
     read_response_done = 1'b0;
     edge_count = -1;
-    first_edge = -1;
+    address_edge = -1;
+    data_edge = -1;
+    read_edge = -1;
     data = '0;
     while (!(response_done && read_response_done) && edge_count < 100) begin
       if (edge_count >= 0) begin
@@ -1212,11 +1270,18 @@ module mistley_tme_tb;
       end
       axi_to_sample(1'b0);
       edge_count++;
-      if ((snap_awvalid && snap_awready) || (snap_wvalid && snap_wready) || (snap_arvalid && snap_arready))
-        if (first_edge < 0) first_edge = edge_count;
-      if (snap_awvalid && snap_awready) address_done = 1'b1;
-      if (snap_wvalid && snap_wready) data_done = 1'b1;
-      if (snap_arvalid && snap_arready) read_done = 1'b1;
+      if (snap_awvalid && snap_awready && !address_done) begin
+        address_done = 1'b1;
+        address_edge = edge_count;
+      end
+      if (snap_wvalid && snap_wready && !data_done) begin
+        data_done = 1'b1;
+        data_edge = edge_count;
+      end
+      if (snap_arvalid && snap_arready && !read_done) begin
+        read_done = 1'b1;
+        read_edge = edge_count;
+      end
       if (snap_bvalid && snap_bready) response_done = 1'b1;
       if (snap_rvalid && snap_rready) begin
         read_response_done = 1'b1;
@@ -1225,12 +1290,190 @@ module mistley_tme_tb;
     end
     if (!(response_done && read_response_done)) fail("access held through the AXI reset did not complete");
     if (data !== ID_VALUE) fail($sformatf("ID read after the AXI reset returned 0x%08h", data));
-    $display("cycle %0d: access held through the AXI reset taken at axi_clk edge %0d after the reset ended", cycle,
-             first_edge);
-    expect_register(ADDR_SAD_THRESHOLD, 32'h0000_00AB, "SAD_THRESHOLD after the AXI reset");
+    $display("cycle %0d: held access taken at axi_clk edges %0d (address), %0d (data), %0d (read) after the reset",
+             cycle, address_edge, data_edge, read_edge);
+    if (address_edge != 1 || data_edge != 1 || read_edge != 1)
+      fail("an access held through the AXI reset was not taken in the first axi_clk cycle after it");
+
+    // Expect the held start to be taken, and rejected with the cleared parameters
+    if (hold_start) begin
+      wait_cycles(8);
+      axi_read(ADDR_STATUS, status);
+      if (status[2:0] !== 3'b100)
+        fail($sformatf("STATUS 0x%08h after a start in the first cycle after the AXI reset, expected param_error",
+                       status));
+    end else begin
+      expect_register(ADDR_SAD_THRESHOLD, 32'h0000_00AB, "SAD_THRESHOLD after the AXI reset");
+    end
     expect_register(ADDR_TARGET_DIST, 32'h0, "TARGET_DIST after the AXI reset");
     expect_register(ADDR_TILE_SIZE, 32'h0, "TILE_SIZE after the AXI reset");
     expect_register(ADDR_START_ROW, 32'h0, "START_ROW after the AXI reset");
+  endtask
+
+  // Core reset with a start written in the first axi_clk cycle after it ends. Depending on the axi_clk phase the
+  // write commits one or two clk edges after edge B, which samples rst_n high, and only the second is taken.
+  task automatic core_reset_start_step(input int commit_edge);
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    bit response_done;
+    bit read_response_done;
+    int edge_count;
+    logic [31:0] status;
+    $display("cycle %0d: core reset, then a start that commits %0d clk edges after it ends", cycle, commit_edge);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(2);
+    scoreboard_armed = 1'b0;
+    stream_armed = 1'b0;
+    wait_cycles(20);
+    if (commit_edge == 2) arm_picture();
+
+    // Release the pin so that the next axi_clk edge is one or two clk edges after edge B, then write the start
+    // and read STATUS for that axi_clk edge
+    if (commit_edge == 1) begin
+      axi_wait_half(1'b0);
+      rst_n = 1'b1;
+    end else begin
+      axi_wait_half(1'b1);
+      rst_n = 1'b1;
+      axi_wait_half(1'b0);
+    end
+    stream_armed = 1'b1;
+    s_axi_awaddr = ADDR_CONTROL;
+    s_axi_wdata = 32'h0000_0001;
+    s_axi_araddr = ADDR_STATUS;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    axi_to_sample(1'b0);
+    if (!(snap_awready && snap_wready && snap_arready))
+      fail($sformatf("awready %b wready %b arready %b in the first axi_clk cycle after the core reset", snap_awready,
+                     snap_wready, snap_arready));
+
+    // Finish both responses
+    address_done = snap_awready;
+    data_done = snap_wready;
+    read_done = snap_arready;
+    response_done = 1'b0;
+    read_response_done = 1'b0;
+    edge_count = 0;
+    status = '1;
+    while (!(response_done && read_response_done) && edge_count < 100) begin
+      axi_wait_half(1'b0);
+      s_axi_awvalid = !address_done;
+      s_axi_wvalid = !data_done;
+      s_axi_arvalid = !read_done;
+      axi_to_sample(1'b0);
+      edge_count++;
+      if (snap_awvalid && snap_awready) address_done = 1'b1;
+      if (snap_wvalid && snap_wready) data_done = 1'b1;
+      if (snap_arvalid && snap_arready) read_done = 1'b1;
+      if (snap_bvalid && snap_bready) response_done = 1'b1;
+      if (snap_rvalid && snap_rready) begin
+        read_response_done = 1'b1;
+        status = snap_rdata;
+      end
+    end
+    if (!(response_done && read_response_done)) fail("start after the core reset did not complete");
+    if (status !== 32'h0)
+      fail($sformatf("STATUS read in the first axi_clk cycle after the core reset returned 0x%08h", status));
+
+    // Check that only the later start runs, and that the dropped one leaves no error
+    wait_cycles(16);
+    axi_read(ADDR_STATUS, status);
+    if (commit_edge == 1 && status[2:0] !== 3'b000)
+      fail($sformatf("STATUS 0x%08h after a start one clk edge after the core reset, expected it dropped", status));
+    if (commit_edge == 2 && status[2:0] !== 3'b001)
+      fail($sformatf("STATUS 0x%08h after a start two clk edges after the core reset, expected it taken", status));
+  endtask
+
+  // Steps run in one process, for the same reason as the AXI accesses. The tasks that the scenarios call only
+  // hand their arguments over.
+  typedef enum int {
+    STEP_LOAD_CASE,
+    STEP_PROGRAM_CASE,
+    STEP_FINISH_PICTURE,
+    STEP_CORE_RESET,
+    STEP_CORE_RESET_START,
+    STEP_AXI_RESET,
+    STEP_EXPECT_IDLE,
+    STEP_CHECK_REGISTERS,
+    STEP_CHECK_SAME_CYCLE
+  } step_t;
+
+  step_t step_kind;
+  bit step_pending = 1'b0;
+  string step_text;
+  int step_number;
+  bit step_flag;
+
+  initial forever begin
+    wait (step_pending);
+    case (step_kind)
+      STEP_LOAD_CASE: load_case_step(step_text);
+      STEP_PROGRAM_CASE: program_case_step();
+      STEP_FINISH_PICTURE: finish_picture_step();
+      STEP_CORE_RESET: core_reset_pulse_step(step_number, step_flag);
+      STEP_CORE_RESET_START: core_reset_start_step(step_number);
+      STEP_AXI_RESET: axi_reset_pulse_step(step_number, step_flag);
+      STEP_EXPECT_IDLE: expect_idle_step(step_text);
+      STEP_CHECK_REGISTERS: check_registers_step();
+      STEP_CHECK_SAME_CYCLE: check_same_cycle_step();
+      default: fail("unknown step");
+    endcase
+    step_pending = 1'b0;
+  end
+
+  task automatic run_step(input step_t kind);
+    step_kind = kind;
+    step_pending = 1'b1;
+    wait (!step_pending);
+  endtask
+
+  task automatic load_case(input string name);
+    step_text = name;
+    run_step(STEP_LOAD_CASE);
+  endtask
+
+  task automatic program_case();
+    run_step(STEP_PROGRAM_CASE);
+  endtask
+
+  task automatic finish_picture();
+    run_step(STEP_FINISH_PICTURE);
+  endtask
+
+  task automatic core_reset_pulse(input int length, input bit mid_picture);
+    step_number = length;
+    step_flag = mid_picture;
+    run_step(STEP_CORE_RESET);
+  endtask
+
+  task automatic core_reset_start(input int commit_edge);
+    step_number = commit_edge;
+    run_step(STEP_CORE_RESET_START);
+  endtask
+
+  task automatic axi_reset_pulse(input int length, input bit hold_start = 1'b0);
+    step_number = length;
+    step_flag = hold_start;
+    run_step(STEP_AXI_RESET);
+  endtask
+
+  task automatic expect_idle(input string reason);
+    step_text = reason;
+    run_step(STEP_EXPECT_IDLE);
+  endtask
+
+  task automatic check_registers();
+    run_step(STEP_CHECK_REGISTERS);
+  endtask
+
+  task automatic check_same_cycle();
+    run_step(STEP_CHECK_SAME_CYCLE);
   endtask
 
   // Scenarios
@@ -1278,6 +1521,12 @@ module mistley_tme_tb;
     core_reset_pulse(20, 1'b0);
     stream_armed = 1'b1;
     expect_idle("after a core reset that followed three starts");
+
+    // Starts in the first axi_clk cycle after a core reset: dropped, then taken
+    core_reset_start(1);
+    expect_idle("after a start dropped at the end of a core reset");
+    core_reset_start(2);
+    finish_picture();
     stream_armed = 1'b0;
 
     // Resets at random points of a picture with many fallback hops
@@ -1320,6 +1569,9 @@ module mistley_tme_tb;
     axi_reset_pulse(6);
     expect_idle("after an AXI reset that followed four starts");
 
+    // Start held through the reset, taken in the first cycle after it with the cleared parameters
+    axi_reset_pulse(4, 1'b1);
+
     // Reset in mid traffic of a picture that starts below the first CTU row
     load_case("range");
     program_case();
@@ -1359,6 +1611,7 @@ module mistley_tme_tb;
     run_case("range");
     run_case("small");
     run_case("fallback_m3");
+    run_case("ring");
   endtask
 
   // Resets of either domain at random points of one long picture
@@ -1378,7 +1631,13 @@ module mistley_tme_tb;
     start_picture();
     wait_results(20);
     axi_reset_pulse(3);
+
+    // Reset the core in mid traffic again and restart in the first cycle that takes a start
+    program_case();
+    wait_results(60);
+    core_reset_start(2);
     finish_picture();
+    axi_reset_pulse(5, 1'b1);
   endtask
 
   initial begin
@@ -1428,11 +1687,15 @@ module mistley_tme_tb;
 
     case (test_name)
       "workload": begin
+        $display({"covers: R1, R5 and R8 with the ports always ready, R7, S5, FIGURE cycles_per_hop and ",
+                  "turnaround_cycles"});
         run_case("workload");
         $display("FIGURE cycles_per_hop %0.2f",
                  real'(last_result_cycle - first_result_cycle) / real'(result_count - 1));
       end
       "random": begin
+        $display({"covers: R3 on every port, R10 with AXI accesses at both clk phases, the register map, rejected ",
+                  "starts, a write and a read of one register in one cycle"});
         configure_random(range_random(random_row, 40, 90), range_random(random_request, 30, 90),
                          range_random(random_ctu, 30, 90), range_random(random_field, 30, 90),
                          range_random(random_hop, 30, 90));
@@ -1441,47 +1704,60 @@ module mistley_tme_tb;
         run_case("workload");
       end
       "stalls": begin
+        $display("covers: R1, R2 with hop_ready low for long stretches, R3, S4 with a partial last CTU row");
         configure_random(80, 80, 80, 80, 100);
         hop_pattern = PATTERN_LONG;
         check_registers();
         run_case("partial");
       end
       "backpressure": begin
+        $display("covers: R3, R5 with win_req_ready low for long stretches, range failures, START_ROW 1");
         configure_random(80, 90, 80, 80, 80);
         request_pattern = PATTERN_LONG;
         run_case("range");
       end
       "fallback": begin
+        $display("covers: R3, R6, R10, S1, D2 with a start written while busy, D3");
         configure_random(70, 70, 70, 70, 70);
         scenario_two_pictures("fallback_p8", "fallback_m3");
       end
       "ties": begin
+        $display("covers: R1 with a 4-block picture, R3, D1");
         configure_random(60, 60, 60, 60, 60);
         run_case("ties");
         run_case("small");
       end
       "core_reset": begin
+        $display({"covers: R1, R4 and S2 for the core reset alone in mid traffic and idle, S4, starts dropped and ",
+                  "taken in the first axi_clk cycle after the reset"});
         configure_random(75, 75, 75, 75, 75);
         rewrite_parameters = 1'b0;
         scenario_core_reset();
       end
       "axi_reset": begin
+        $display({"covers: R1, R4 and S2 for the AXI reset alone in mid traffic and idle, an access and a start ",
+                  "held into the first axi_clk cycle after the reset"});
         configure_random(75, 75, 75, 75, 75);
         rewrite_parameters = 1'b0;
         scenario_axi_reset();
       end
       "mixed": begin
+        $display({"covers: R3 with every port at 15 to 45 percent, D2 with five pictures of different parameters ",
+                  "back to back, S4, R8 with the field ring full and wrapped over both SRAMs, a tile 6 CTUs wide"});
         configure_random(range_random(random_row, 15, 45), range_random(random_request, 15, 45),
                          range_random(random_ctu, 15, 45), range_random(random_field, 15, 45),
                          range_random(random_hop, 15, 45));
         scenario_mixed();
       end
       "resets": begin
+        $display({"covers: R4 and S2 on the workload with both slots busy, three AXI resets in one picture, core ",
+                  "resets in the second CTU row, a start taken in the first cycle after a core reset in mid traffic"});
         configure_random(70, 70, 70, 70, 70);
         rewrite_parameters = 1'b0;
         scenario_resets();
       end
       "pressure": begin
+        $display("covers: R2 and R5 together, with hop_ready and win_req_ready low for long stretches, R3");
         configure_random(60, 90, 60, 60, 100);
         request_pattern = PATTERN_LONG;
         hop_pattern = PATTERN_LONG;
