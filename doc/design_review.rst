@@ -37,7 +37,8 @@ Findings
        result has nowhere to go.
      - high
      - A hop reserves its result entry when it starts.
-     - ``stalls`` (``hop_ready`` held low for long stretches at random, no result lost or repeated)
+     - ``stalls`` (``hop_ready`` held low for long stretches at random, no result lost or repeated) and
+       ``pressure`` (``hop_ready`` and ``win_req_ready`` both low for long stretches)
    * - R3
      - A registered ``hop_ready`` takes result A at edge k and again at k + 1. A repeated window request brings 48
        rows back and every later hop searches the wrong window.
@@ -52,7 +53,8 @@ Findings
      - Resets are registered at the pin and every ready is ANDed with the registered reset. A beat completed at
        that edge is discarded by rule, and the neighbours share ``rst_n``.
      - ``core_reset`` and ``axi_reset`` (each reset alone in mid-traffic, every ready checked each cycle, an
-       access in the first cycle after the reset ends)
+       access in the first cycle after the reset ends), and ``resets`` (three AXI resets in one picture and core
+       resets in the second CTU row, with both slots busy)
    * - R5
      - With ``win_req_ready`` low for 200 cycles the other slot's request waits 66 cycles, and at a CTU-row
        change a request waited for a 480-beat field load, so the turnaround bound fails.
@@ -60,7 +62,7 @@ Findings
      - Turnaround is counted within one block's chain, without cycles that an earlier request waits at the port
        and without admission. ``TURNAROUND_MAX`` records it and an assertion holds it to 11.
      - ``workload`` (``FIGURE turnaround_cycles`` against 11) and ``backpressure`` (``win_req_ready`` held low
-       for long stretches, assertion quiet)
+       for long stretches, assertion quiet), ``pressure`` (with ``hop_ready`` low as well)
    * - R6
      - mv 4096 with td = 1 and tb = 8 scales to 32767 and centers at 8192 pels, so candidate dx = +6 gives 32792
        quarter pels, which wraps.
@@ -76,7 +78,8 @@ Findings
      - One field buffer held for a whole CTU row makes the first blocks of the next row wait for 480 beats.
      - medium
      - The field is a ring read once at admission, so the next row's entries load while the current row runs.
-     - ``workload`` (crosses a CTU-row boundary with ``fld_valid`` always high, ``FIGURE cycles_per_hop``)
+     - ``workload`` (crosses a CTU-row boundary with ``fld_valid`` always high, ``FIGURE cycles_per_hop``) and
+       ``mixed`` (the ``ring`` picture fills the field ring and wraps it over both SRAMs)
    * - R9
      - 6,000 + 7,326 um2 in the stated 215 x 108 um core is 57.4% utilization, not 53%.
      - medium
