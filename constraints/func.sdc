@@ -31,7 +31,11 @@ if {![info exists ::env(SCAN_ENABLE_FREE)] || !$::env(SCAN_ENABLE_FREE)} {
 }
 
 # Neighbour drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off Liberty is written without the driver, because write_timing_model would add its delay to every arc
+# and the top times its own drivers.
+if {![info exists ::env(VIEWS_WITHOUT_DRIVER)] || !$::env(VIEWS_WITHOUT_DRIVER)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation

@@ -246,6 +246,197 @@ foreach inst [$block getInsts] {
 check scan_registers [expr {$registers > 0 && $scan_registers == $registers && $loose == 0}] \
     "$scan_registers scan registers of $registers, $loose with SE unconnected"
 
+# Scan chains
+# Cells are told apart by the kit's names: SDF scan registers, DLL and DHL latches, and BUF, HB, INV and CKINV
+# repeaters, which repair may put on any net.
+proc repeater_kind {inst} {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(INV|CKINV)} $name]} {
+        return inverter
+    }
+    if {[regexp {^(BUF|HB)} $name]} {
+        return buffer
+    }
+    return ""
+}
+
+proc repeater_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+# Find the clock port that drives a clock pin, through repeaters and clock gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    set inversions 0
+    for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [list [[lindex [$net getBTerms] 0] getName] [expr {$inversions % 2}]]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin getIoType] eq "OUTPUT"} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
+        }
+        set kind [repeater_kind $driver]
+        if {$kind eq ""} {
+            break
+        }
+        if {$kind eq "inverter"} {
+            incr inversions
+        }
+        set net "NULL"
+        foreach pin [$driver getITerms] {
+            if {[$pin getIoType] eq "INPUT" && [[$pin getMTerm] getSigType] in {SIGNAL CLOCK}} {
+                set net [$pin getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# List the scan inputs, lockup latch inputs and scan ports that a net reaches through repeaters
+# Each hit is {kind object inversions}.
+proc scan_loads {net} {
+    set hits {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inversions
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend hits [list port $bterm $inversions]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDF* $master] && $pin eq "SI"} {
+                lappend hits [list register $inst $inversions]
+            } elseif {[regexp {^D[HL]L} $master] && $pin eq "D"} {
+                lappend hits [list latch $inst $inversions]
+            } elseif {[repeater_kind $inst] ne ""} {
+                set output [repeater_output $inst]
+                if {$output ne "NULL"} {
+                    lappend queue [list $output [expr {$inversions + ([repeater_kind $inst] eq "inverter")}]]
+                }
+            }
+        }
+    }
+    return $hits
+}
+
+set chain_count 8
+set on_chain [dict create]
+set lengths {}
+set broken {}
+set crossings 0
+set bad_crossings {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set latches {}
+    set inversions 0
+    set launch ""
+    set problem ""
+    while {$problem eq ""} {
+        if {$net eq "NULL"} {
+            set problem "open net after [expr {$launch eq "" ? "scan_in" : [$launch getName]}]"
+            break
+        }
+        set hits [scan_loads $net]
+        if {[llength $hits] != 1} {
+            set problem "[llength $hits] scan loads on [$net getName]"
+            break
+        }
+        lassign [lindex $hits 0] kind object path_inversions
+        incr inversions $path_inversions
+        if {$kind eq "port"} {
+            if {[$object getName] ne "scan_out\[$chain\]"} {
+                set problem "ends at [$object getName]"
+            }
+            break
+        }
+        if {$kind eq "latch"} {
+            lappend latches $object
+            set net [[$object findITerm Q] getNet]
+            continue
+        }
+        set name [$object getName]
+        if {[dict exists $on_chain $name]} {
+            set problem "$name is already on chain [dict get $on_chain $name]"
+            break
+        }
+        dict set on_chain $name $chain
+        incr length
+        incr inversions
+
+        # Check a change of clock domain against the latches passed since the last register
+        set domain [clock_port [$object findITerm CLK]]
+        if {$launch ne ""} {
+            set launch_domain [clock_port [$launch findITerm CLK]]
+            if {$domain eq "" || $launch_domain eq ""} {
+                lappend bad_crossings "$name (clock not traced)"
+            } elseif {[lindex $domain 0] ne [lindex $launch_domain 0]} {
+                incr crossings
+                set latch [lindex $latches 0]
+                if {[llength $latches] != 1} {
+                    lappend bad_crossings "[$launch getName] to $name through [llength $latches] latches"
+                } else {
+                    # A lockup after a rising-edge register must be open while its clock is low
+                    set latch_domain [clock_port [$latch findITerm CLK]]
+                    set low_open [expr {[string match DLL* [[$latch getMaster] getName]] != [lindex $latch_domain 1]}]
+                    set box [$latch getBBox]
+                    set launch_box [$launch getBBox]
+                    set distance [microns [expr {abs([$box xMin] - [$launch_box xMin]) \
+                        + abs([$box yMin] - [$launch_box yMin])}]]
+                    if {[lindex $latch_domain 0] ne [lindex $launch_domain 0] || !$low_open || $distance > 10.0} {
+                        lappend bad_crossings [format "%s (%s on %s, %.1f um from %s)" [$latch getName] \
+                            [[$latch getMaster] getName] [lindex $latch_domain 0] $distance [$launch getName]]
+                    }
+                }
+            }
+        }
+        set latches {}
+        set launch $object
+        set net [[$object findITerm QN] getNet]
+    }
+    if {$problem ne ""} {
+        lappend broken "chain $chain: $problem"
+    } else {
+        set sense [expr {$inversions % 2 ? "inverting" : "not inverting"}]
+        puts "check_floorplan: chain $chain: $length scan registers, $sense"
+    }
+    lappend lengths $length
+}
+check scan_chains [expr {[llength $broken] == 0}] \
+    "$chain_count chains from scan_in to scan_out, [llength $broken] broken [lrange $broken 0 2]"
+check chain_cover [expr {[dict size $on_chain] == $scan_registers && $scan_registers > 0}] \
+    "[dict size $on_chain] of $scan_registers scan registers on a chain"
+set mean [expr {double([tcl::mathop::+ {*}$lengths]) / $chain_count}]
+set spread [expr {$mean > 0 ? 100.0 * max(abs([tcl::mathfunc::max {*}$lengths] - $mean), \
+    abs([tcl::mathfunc::min {*}$lengths] - $mean)) / $mean : 100.0}]
+check chain_balance [expr {$mean > 0 && $spread <= 5.0}] \
+    [format "lengths %s, %.1f%% from the mean of %.1f (5%% allowed)" [join $lengths /] $spread $mean]
+check lockup_latches [expr {[llength $bad_crossings] == 0}] \
+    "$crossings domain changes, [llength $bad_crossings] without a lockup latch next to the launching register\
+    [lrange $bad_crossings 0 2]"
+
 if {$failures} {
     puts "check_floorplan: FAIL ($failures checks failed)"
     exit 1

@@ -1,0 +1,4 @@
+# Placement finish
+
+# Connect the supply pins of the buffers that placement and repair added
+global_connect
