@@ -5,10 +5,11 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/mistley_tme.toml
 THREADS ?= 8
+NUM_CORES ?= $(THREADS)
 
-.PHONY: all cases test-model bench mutants early check-floorplan check-placed views four-state ci signoff clean
+.PHONY: all cases test-model bench mutants early check-floorplan check-placed views four-state own-checks ci signoff clean
 
-all: place
+all: final
 
 # Regenerate the bench's cases from the reference model
 cases:
@@ -74,7 +75,32 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/mistley_tme.gds
 	@ls $(VIEWS_DIR)
 
-ci: test-model bench
+# The project's own checks on the final database: reset states, scan shift, Vt mix, clock trees and floorplan
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+OPENROAD_SCRIPT = openroad -threads $(THREADS) -no_init -no_splash -exit
+
+own-checks: final
+	@failed=""; \
+	scripts/four_state_sim.sh || failed="$$failed four-state"; \
+	scripts/scan_shift_sim.sh $(FINAL_ODB) || failed="$$failed scan-shift"; \
+	VT_MIX_ODB=$(FINAL_ODB) $(OPENROAD_SCRIPT) scripts/vt_mix.tcl || failed="$$failed vt-mix"; \
+	for corner in slow fast; do \
+	    CLOCK_REPORT_ODB=$(FINAL_ODB) CLOCK_REPORT_CORNER=$$corner $(OPENROAD_SCRIPT) scripts/clock_report.tcl \
+	        || failed="$$failed clock-$$corner"; \
+	done; \
+	PLACED_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+	    $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl || failed="$$failed floorplan"; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: all passed"
+
+# Everything from a clean checkout to GDS, the hand-off views, the own checks and the full sign-off run
+signoff: final views
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j $(THREADS) || status=1; \
+	exit $$status
+
+ci: test-model bench mutants check-floorplan check-placed early
 
 clean:
 	rm -rf build/*

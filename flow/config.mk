@@ -51,9 +51,33 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.55
+
+# Stitch the scan chains by location once every cell has its global place, ahead of repair and legalisation
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 0
+
+# Clock tree
+# Repair runs in the post-tree hook, after the constraints are read again on the built tree, so that the port
+# budgets count from the tree's own mean arrival.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_finish.tcl
+export CLOCK_TREE_SDC = $(SDC_FILE)
+
+# Hold is repaired with 20 ps of margin after the tree, where the flow elsewhere keeps 10. Extraction after routing
+# read a scan-in hold path 15 ps worse than the tree's placement estimates.
+export CLOCK_TREE_HOLD_MARGIN = 20
+
+# Routing
+# Signals route on M2 to M7 (the layer range is set with the floorplan), because M1 carries the rails.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_check.tcl
+
+# Finishing
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
 
 # Threads
 export NUM_CORES ?= 4

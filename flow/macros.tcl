@@ -45,17 +45,22 @@ set windows [srams_of fakeram7_64x256]
 set ctus [srams_of fakeram_256x128]
 set fields [srams_of fakeram_256x64]
 
+# Leave one M4 pitch between stacked SRAMs
+# The upper macro's lowest pins sit 48 nm above its edge, and the lower macro's M4 obstruction is wide metal, which
+# needs 72 nm. Abutted, the router could not reach those pins without a spacing violation.
+set stack_gap 0.048
+
 # Window SRAMs: a column 14 um off the west edge, pins facing east
 set column_x [expr {$core_lx + 14.0}]
 lassign [macro_size [lindex $windows 0]] window_width window_height
 put_macro [lindex $windows 0] $column_x $core_ly MY
-put_macro [lindex $windows 1] $column_x [expr {$core_ly + $window_height}] MY
+put_macro [lindex $windows 1] $column_x [expr {$core_ly + $window_height + $stack_gap}] MY
 
 # Field SRAMs: flush with the east edge, pins facing west into the channel
 lassign [macro_size [lindex $fields 0]] field_width field_height
 set field_x [expr {floor(($core_ux - $field_width) / 0.054) * 0.054}]
 put_macro [lindex $fields 0] $field_x $core_ly R0
-put_macro [lindex $fields 1] $field_x [expr {$core_ly + $field_height}] R0
+put_macro [lindex $fields 1] $field_x [expr {$core_ly + $field_height + $stack_gap}] R0
 
 # CTU SRAMs: back to back west of the channel, CTU0 facing the array, CTU1 facing the field SRAMs
 set channel 20.0

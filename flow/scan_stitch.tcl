@@ -268,6 +268,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set buffer [scan_port_buffer $block $port_buffer "scan_in_buffer_$chain" $net "scan_in\[$chain\]"]
     set net [odb::dbNet_create $block "scan_in_buffer_${chain}_y"]
     [$buffer findITerm Y] connect $net
+
+    # Add a second buffer as hold padding
+    # scan_in has a minimum input delay of 0 and its first register sits on a late leaf of the tree. Routed, that
+    # path missed hold at FF by 5 ps where repair at global route had left 10 ps.
+    set buffer [scan_port_buffer $block $port_buffer "scan_in_hold_$chain" $net "scan_in\[$chain\]"]
+    set net [odb::dbNet_create $block "scan_in_hold_${chain}_y"]
+    [$buffer findITerm Y] connect $net
     set previous ""
     set wire 0
     set longest 0

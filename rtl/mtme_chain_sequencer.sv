@@ -88,6 +88,8 @@ module mtme_chain_sequencer (
   logic [8:0]  slot_index [2];
   logic [14:0] origin_x [2];
   logic [14:0] origin_y [2];
+  logic [1:0][10:0] origin_column;
+  logic [1:0][10:0] origin_row;
   logic [13:0] center_x [2];
   logic [13:0] center_y [2];
   logic [13:0] fallback_x [2];
@@ -293,10 +295,14 @@ module mtme_chain_sequencer (
         ctu_sel[s] <= block_ctu_sel;
         slot_block[s] <= block_number;
         slot_index[s] <= block_index;
-        origin_x[s] <= {4'b0000, block_x} - 15'd6;
-        origin_y[s] <= {3'b000, block_y} - 15'd4;
+        origin_column[s] <= {4'b0000, block_x[10:4]} - 11'd1;
+        origin_row[s] <= {3'b000, block_y[11:4]} - 11'd1;
       end
     end
+
+    // Keep the low four bits as constants, because blocks lie on the 16-pel grid
+    assign origin_x[s] = {origin_column[s], 4'b1010};
+    assign origin_y[s] = {origin_row[s], 4'b1100};
 
     // Hop center
     always_ff @(posedge clk) begin

@@ -68,6 +68,7 @@ module mtme_ctu_loader (
 
   logic [1:0]  occupied;
   logic [1:0]  admit_ready;
+  logic [1:0][1:0] ctu_last_row;
   logic [3:0]  ctu_last_block [2];
   logic [3:0]  retired_count [2];
 
@@ -175,9 +176,11 @@ module mtme_ctu_loader (
 
     always_ff @(posedge clk) begin
       if (write && load_last_beat && (load_sel == s)) begin
-        ctu_last_block[s] <= {load_rows_less_one, 2'b11};
+        ctu_last_row[s] <= load_rows_less_one;
       end
     end
+
+    assign ctu_last_block[s] = {ctu_last_row[s], 2'b11};
   end
 
   // Admission side

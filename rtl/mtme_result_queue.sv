@@ -14,7 +14,7 @@ module mtme_result_queue (
   input  logic        hop_ready
 );
 
-  logic [63:0] entry [2];
+  logic [59:0] entry [2];
   logic        write_pointer;
   logic        read_pointer;
   logic [1:0]  stored;
@@ -45,7 +45,7 @@ module mtme_result_queue (
   // Queue storage
   always_ff @(posedge clk) begin
     if (push) begin
-      entry[write_pointer] <= push_data;
+      entry[write_pointer] <= {push_data[63:18], push_data[15:2]};
     end
   end
 
@@ -78,9 +78,14 @@ module mtme_result_queue (
     end
   end
 
+  // Drive the fraction bits of both vectors as constants
+  assign hop_data[1:0] = 2'b00;
+  assign hop_data[17:16] = 2'b00;
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      hop_data <= entry[read_pointer];
+      hop_data[63:18] <= entry[read_pointer][59:14];
+      hop_data[15:2] <= entry[read_pointer][13:0];
     end
   end
 

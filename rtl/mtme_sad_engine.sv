@@ -8,7 +8,7 @@ module mtme_sad_engine (
   output logic [15:0]  sad
 );
 
-  logic [7:0]  difference [16];
+  logic [15:0][7:0] difference;
   logic [13:0] negative;
   logic [11:0] level0 [16];
   logic [11:0] level1 [11];

@@ -3,10 +3,14 @@ include = ["signoff/mistley_tme.limits.toml", "signoff/mistley_tme.sources.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant whose results are judged (-D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/mistley_tme/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mistley_tme/base/6_final.odb"
-gds = "build/flow/results/asap7/mistley_tme/base/6_final.gds"
+synth = "build/flow/results/asap7/mistley_tme/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/mistley_tme/$variant/6_final.odb"
+gds = "build/flow/results/asap7/mistley_tme/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,287 @@
+# Clock tree completion and timing repair
+
+source [file join [file dirname [info script]] clock_arrival.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Convert database units to microns
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Measure a tree's mean register arrival at SS
+proc tree_mean {clock} {
+    set pins [dict get [::clock_arrival_ps::register_pins] $clock]
+    return [lindex [::clock_arrival_ps::summary $pins $clock slow] 2]
+}
+
+# List the buffers and inverters of a clock's tree, from its port down to the registers, clock gates and macros
+proc tree_cells {port_name} {
+    set block [ord::get_db_block]
+    set cells {}
+    set nets [list [[$block findBTerm $port_name] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            if {$lib_cell eq "" || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+                continue
+            }
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# Keep the trees in RVT
+# Long-wire repair in the tree builder takes the strongest buffer of any flavour. The tree is kept in RVT, as the
+# registers are, so each such cell is swapped to its RVT twin.
+foreach clock {clk axi_clk} {
+    foreach inst [tree_cells $clock] {
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> stem]} {
+            set twin [$db findMaster ${stem}R]
+            if {$twin ne "NULL"} {
+                $inst swapMaster $twin
+                puts "clock_tree_finish: [$inst getName] $name swapped to [$twin getName]"
+            }
+        }
+    }
+}
+
+# Time the built trees
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the taps of the clk tree
+# A tap is the output net of a buffer that no clock gate lies ahead of. Each comes with its arrival at SS and the
+# locations of its pins.
+set taps {}
+foreach inst [tree_cells clk] {
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        set arrival [::clock_arrival_ps::at_pin [::clock_arrival_ps::sta_pin $output] clk slow]
+        if {$arrival eq ""} {
+            continue
+        }
+        set points {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend points [list $x $y]
+            }
+        }
+        lappend taps [list $net $arrival $points]
+    }
+}
+puts "clock_tree_finish: [llength $taps] taps on the clk tree"
+
+# Hang each SRAM on an early tap of the clk tree
+# The SRAM views ask for 50 ps of input hold at every corner. Clocked about 60 ps ahead of the registers around it
+# at SS (about 35 ps at FF), each SRAM meets that on every input without a buffer chain, and its read paths keep
+# their setup room. Each SRAM gets a branch of two buffers: one at the tap, so that the tap's other sinks see one
+# buffer input and no long wire, and one beside the SRAM's clock pin, so that the pin sees a sharp edge. The tap
+# is the latest one that still arrives early enough, and delay buffers beside the SRAM make up the rest.
+set lead 60.0
+set branch_master [$db findMaster BUFx4_ASAP7_75t_R]
+set delay_cell BUFx2_ASAP7_75t_R
+set delay_master [$db findMaster $delay_cell]
+set registers [dict get [::clock_arrival_ps::register_pins] clk]
+
+# Measure an SRAM clock pin's arrival at SS after an edit of its branch
+proc sram_arrival {pin} {
+    estimate_parasitics -placement
+    return [::clock_arrival_ps::at_pin $pin clk slow]
+}
+
+# Move a buffer's input to another net
+proc move_input {inst net} {
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $net
+}
+
+# Add a clock buffer with its own output net
+proc add_cell {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $inst
+}
+
+set index 0
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name
+    set sram [$block findInst $inst_name]
+    set sram_pin [$sram findITerm $pin_name]
+    set timing_pin [::clock_arrival_ps::sta_pin $sram_pin]
+    set neighbours [::clock_arrival_ps::macro_neighbours $inst_name $registers]
+    set around [lindex [::clock_arrival_ps::summary $neighbours clk slow] 2]
+    if {$around eq ""} {
+        error "clock_tree_finish: no clk registers found around $inst_name"
+    }
+    set target [expr {$around - $lead}]
+
+    # Place the SRAM's buffer just outside the SRAM edge that carries the pin
+    lassign [$sram_pin getAvgXY] found pin_x pin_y
+    set box [$sram getBBox]
+    set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
+    set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
+    set drive_x [expr {$edge + $side * 3 * $dbu}]
+    set drive_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - $dbu)}]
+    set drive [add_cell $branch_master sram_clock_drive_$index $drive_x $drive_y]
+    $sram_pin connect [[$drive findITerm Y] getNet]
+    set tap [add_cell $branch_master sram_clock_tap_$index $drive_x $drive_y]
+    [$drive findITerm A] connect [[$tap findITerm Y] getNet]
+
+    # Rank the taps by a pessimistic arrival at the SRAM: tap arrival, two buffers and the wire between them
+    # A tap that turns out early costs one delay buffer for every 24 ps, a late one cannot be mended.
+    set ranked {}
+    foreach candidate $taps {
+        lassign $candidate net arrival points
+        set nearest {}
+        foreach point $points {
+            lassign $point x y
+            set distance [expr {(abs($x - $drive_x) + abs($y - $drive_y)) / double($dbu)}]
+            if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $x $y]
+            }
+        }
+        lassign $nearest distance x y
+        set estimate [expr {$arrival + 80.0 + 0.8 * $distance}]
+        if {$estimate <= $target} {
+            lappend ranked [list $estimate $net $x $y]
+        }
+    }
+
+    # Try taps from the latest estimate down, until one is not late
+    # Failing that, the least late one is kept.
+    set best {}
+    set tries 0
+    foreach candidate [lsort -real -decreasing -index 0 $ranked] {
+        lassign $candidate estimate net x y
+        move_input $tap $net
+        $tap setLocation $x $y
+        set arrival [sram_arrival $timing_pin]
+        if {$arrival eq ""} {
+            continue
+        }
+        if {![llength $best] || $arrival < [lindex $best 1]} {
+            set best [list $net $arrival $x $y]
+        }
+        if {$arrival <= $target + 10.0} {
+            set best [list $net $arrival $x $y]
+            break
+        }
+        if {[incr tries] >= 8} {
+            break
+        }
+    }
+    if {![llength $best]} {
+        error "clock_tree_finish: no tap reaches $inst_name"
+    }
+    lassign $best net arrival x y
+    move_input $tap $net
+    $tap setLocation $x $y
+    set arrival [sram_arrival $timing_pin]
+
+    # Pad the branch with delay buffers beside the SRAM's buffer
+    set padding 0
+    while {$target - $arrival > 15.0 && $padding < 8} {
+        set delay [add_cell $delay_master sram_clock_delay_${index}_$padding \
+            [expr {$drive_x + $side * ($padding + 2) * $dbu}] $drive_y]
+        [$delay findITerm A] connect [[$drive findITerm A] getNet]
+        move_input $drive [[$delay findITerm Y] getNet]
+        set arrival [sram_arrival $timing_pin]
+        incr padding
+    }
+    puts [format "clock_tree_finish: %s on %s with %d delay buffers, arrival %.1f ps, registers around it %.1f ps, lead %.1f ps at SS" \
+        $inst_name [$net getName] $padding $arrival $around [expr {$around - $arrival}]]
+    incr index
+}
+
+# Balance the two trees
+# Every register crossing is timed as one clk cycle, so the mean insertion delays of clk and axi_clk are kept within
+# 30 ps of each other. Delay buffers go between the earlier clock's port and its root buffer, one at a time, placed
+# next to the port.
+set delay_count 0
+while {1} {
+    set gap [expr {[tree_mean clk] - [tree_mean axi_clk]}]
+    puts [format "clock_tree_finish: clk mean minus axi_clk mean %.1f ps at SS after %d delay buffers" $gap \
+        $delay_count]
+    if {abs($gap) <= 10.0} {
+        break
+    }
+    if {$delay_count >= 24} {
+        error "clock_tree_finish: the trees are still [format %.1f $gap] ps apart after $delay_count delay buffers"
+    }
+    set early [expr {$gap > 0 ? "axi_clk" : "clk"}]
+    set port [$block findBTerm $early]
+    lassign [$port getFirstPinLocation] found port_x port_y
+    set x [expr {max($port_x, [$core xMin]) + (2 + $delay_count) * $dbu}]
+    insert_buffer -buffer_cell $delay_cell -net [[$port getNet] getName] \
+        -location [list [microns $x] [microns $port_y]] -buffer_name ${early}_delay_$delay_count
+    estimate_parasitics -placement
+    incr delay_count
+}
+
+global_connect
+estimate_parasitics -placement
+
+# Read the constraints again on the built tree
+# The port budgets count from the mean arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+estimate_parasitics -placement
+
+# Report worst and total slack, setup at SS and hold at FF
+proc report_corners {label} {
+    foreach {corner side} {slow max fast min} {
+        set scene [sta::find_scene $corner]
+        set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+        set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+        puts [format "clock_tree_finish: %s %s %s worst %.1f ps, total %.1f ps" $label $corner \
+            [expr {$side eq "max" ? "setup" : "hold"}] $worst $total]
+    }
+}
+report_corners "before repair"
+
+# Repair setup and hold
+set ::env(HOLD_SLACK_MARGIN) $::env(CLOCK_TREE_HOLD_MARGIN)
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "after repair"
+report_design_area
+
+# Write the worst paths and the trees' arrivals
+set report [file join $::env(REPORTS_DIR) 4_cts_repaired.rpt]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {fanout} > $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $report
+foreach clock {clk axi_clk} {
+    foreach corner {slow fast} {
+        lassign [::clock_arrival_ps::summary [dict get [::clock_arrival_ps::register_pins] $clock] $clock $corner] \
+            count minimum mean maximum
+        puts [format "clock_tree_finish: %s at %s: %d registers, arrival %.1f / %.1f / %.1f ps" $clock $corner \
+            $count $minimum $mean $maximum]
+    }
+}

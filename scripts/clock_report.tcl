@@ -1,0 +1,141 @@
+# Clock tree report
+#
+# Run: openroad -no_init -no_splash -exit scripts/clock_report.tcl
+# with CLOCK_REPORT_ODB set to the database and CLOCK_REPORT_CORNER to slow or fast. CLOCK_REPORT_SPEF names the
+# parasitics; without it a .spef of the database's name beside it is read, else wires are estimated from placement
+# (clock wires on M5, as in the flow).
+
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $project_root flow clock_arrival.tcl]
+
+proc fail_now {message} {
+    puts "clock_report: FAIL $message"
+    exit 1
+}
+
+foreach name {CLOCK_REPORT_ODB CLOCK_REPORT_CORNER} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail_now "set $name"
+    }
+}
+set odb $::env(CLOCK_REPORT_ODB)
+set corner $::env(CLOCK_REPORT_CORNER)
+if {![file exists $odb]} {
+    fail_now "no database $odb"
+}
+
+# Read the corner's libraries
+# The plan's SRAM lead is about 60 ps at SS and shrinks to about 35 ps at FF.
+switch -- $corner {
+    slow { set process SS; set planned_lead 60.0 }
+    fast { set process FF; set planned_lead 35.0 }
+    default { fail_now "corner must be slow or fast, not $corner" }
+}
+set lead_tolerance 20.0
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set library_dir [file join $flow_home platforms asap7 lib NLDM]
+# Take the same library releases as the platform, because some groups ship two
+foreach flavour {RVT LVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        set files [glob -nocomplain [file join $library_dir asap7sc7p5t_${group}_${flavour}_${process}_nldm_$release.lib*]]
+        if {[llength $files] != 1} {
+            fail_now "expected one $group $flavour $process library, found [llength $files]"
+        }
+        read_liberty [lindex $files 0]
+    }
+}
+foreach sram {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
+    read_liberty [file join $library_dir $sram.lib]
+}
+
+# Read the database, constraints and parasitics
+puts "clock_report: reading $odb at the $corner corner"
+read_db $odb
+set ::clock_tree_built 1
+read_sdc [file join $project_root constraints func.sdc]
+set spef [expr {[info exists ::env(CLOCK_REPORT_SPEF)] ? $::env(CLOCK_REPORT_SPEF) : "[file rootname $odb].spef"}]
+if {[file exists $spef]} {
+    puts "clock_report: reading $spef"
+    read_spef $spef
+} else {
+    puts "clock_report: no parasitics file, estimating wires from placement"
+    source [file join $flow_home platforms asap7 setRC.tcl]
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+
+set failures 0
+proc check {ok message} {
+    global failures
+    if {$ok} {
+        puts "clock_report: ok    $message"
+    } else {
+        puts "clock_report: FAIL  $message"
+        incr failures
+    }
+}
+
+# Check that each tree is built
+# A built tree leaves nothing on the clock port's own net but the root buffer.
+set block [ord::get_db_block]
+foreach clock {clk axi_clk} {
+    set net [[$block findBTerm $clock] getNet]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master isSequential]} {
+            incr sinks
+        }
+    }
+    check [expr {$sinks == 0}] "$clock port net [$net getName] drives $sinks register or macro clock pins directly"
+}
+
+# Measure the register trees
+puts "clock_report: arrival is the mean of early and late arrival of the rising edge, in ps"
+set registers [::clock_arrival_ps::register_pins]
+puts [format "clock_report: %-10s %6s %8s %8s %8s %8s" clock pins min mean max skew]
+foreach clock {clk axi_clk} {
+    if {![dict exists $registers $clock]} {
+        fail_now "no register is clocked by $clock"
+    }
+    set summary [::clock_arrival_ps::summary [dict get $registers $clock] $clock]
+    if {![llength $summary]} {
+        fail_now "no arrival measured at the $clock registers"
+    }
+    lassign $summary count minimum mean maximum
+    set tree_mean($clock) $mean
+    puts [format "clock_report: %-10s %6d %8.1f %8.1f %8.1f %8.1f" $clock $count $minimum $mean $maximum \
+        [expr {$maximum - $minimum}]]
+}
+
+# Compare the two trees
+set difference [expr {$tree_mean(axi_clk) - $tree_mean(clk)}]
+check [expr {abs($difference) <= 30.0}] [format "axi_clk mean minus clk mean %.1f ps (within 30)" $difference]
+
+# Measure the SRAM taps against the registers around each SRAM
+set macro_pins [::clock_arrival_ps::macro_clock_pins]
+if {![llength $macro_pins]} {
+    fail_now "no SRAM clock pins found"
+}
+puts [format "clock_report: %-28s %8s %10s %10s %8s" SRAM arrival neighbours "their mean" lead]
+foreach entry $macro_pins {
+    lassign $entry inst_name pin_name
+    set arrival [::clock_arrival_ps::at_pin [get_pins $inst_name/$pin_name] clk]
+    set neighbours [::clock_arrival_ps::macro_neighbours $inst_name [dict get $registers clk]]
+    set around [::clock_arrival_ps::summary $neighbours clk]
+    if {$arrival eq "" || ![llength $around]} {
+        check 0 "$inst_name/$pin_name has no clk arrival or no clk registers around it"
+        continue
+    }
+    set lead [expr {[lindex $around 2] - $arrival}]
+    puts [format "clock_report: %-28s %8.1f %10d %10.1f %8.1f" $inst_name/$pin_name $arrival [lindex $around 0] \
+        [lindex $around 2] $lead]
+    check [expr {abs($lead - $planned_lead) <= $lead_tolerance}] \
+        [format "%s lead %.1f ps (%.0f +- %.0f at %s)" $inst_name $lead $planned_lead $lead_tolerance $corner]
+}
+
+if {$failures} {
+    puts "clock_report: FAIL ($failures)"
+    exit 1
+}
+puts "clock_report: PASS"
