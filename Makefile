@@ -7,7 +7,7 @@ CONFIG := signoff/mistley_tme.toml
 THREADS ?= 8
 NUM_CORES ?= $(THREADS)
 
-.PHONY: all cases test-model bench mutants early check-floorplan check-placed views four-state own-checks ci signoff clean
+.PHONY: all cases test-model bench coverage mutants early check-floorplan check-placed views four-state own-checks ci signoff clean
 
 all: final
 
@@ -28,6 +28,10 @@ bench:
 # No control output unknown after reset, in a four-state simulation
 four-state:
 	scripts/four_state_sim.sh
+
+# Line and branch coverage over every bench run
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage -j $(THREADS)
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants -j $(THREADS)
@@ -100,7 +104,7 @@ signoff: final views
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j $(THREADS) || status=1; \
 	exit $$status
 
-ci: test-model bench mutants check-floorplan check-placed early
+ci: test-model bench coverage mutants check-floorplan check-placed early
 
 clean:
 	rm -rf build/*

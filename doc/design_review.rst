@@ -7,8 +7,8 @@ the plan alone, by reading and arithmetic. A second review of the plan added fiv
 case that the plan failed, or a doubt that was settled, with the fix now in the block plan and the interface
 specification and the test or run that covers it.
 
-Bench runs are named as the testbench names them (``+test=NAME``). Flow checks marked *not yet run* have no result
-yet and stay open until a run shows them.
+Bench runs are named as the testbench names them (``+test=NAME``). Flow checks name the run that shows
+them, as listed in the run records.
 
 Severity is high for wrong results, a hang or a failed sign-off target, medium for a margin or figure that would
 mislead, and low for a rule that only needed writing down.
@@ -85,13 +85,14 @@ Findings
      - medium
      - The core is (cell area + macro area) / 0.53 from the first synthesis, about 224 x 112 um by the plan's
        estimate.
-     - Floorplan check in CI (*not yet run*)
+     - Floorplan check in CI, 53.26% at floorplan in a 224.64 x 112.32 um core (run r5)
    * - R10
      - ``clk`` and ``axi_clk`` created on their own ports are unrelated to the crossings check, so every register
        crossing would fail as unlisted.
      - high
      - The limits declare the two clocks related, and every crossing signal is a level or a toggle.
-     - Crossings check in both modes (*not yet run*) and ``random`` and ``fallback`` (AXI commands at both
+     - Crossings check of the sign-off run on r5 (passes, the shift mode not searched, since it only shifts the
+       chains) and ``random`` and ``fallback`` (AXI commands at both
        phases of ``clk``)
    * - R11
      - Two window SRAMs flush with the west edge cover 87% of it on M1 to M4, leaving the 127 west pins a
@@ -99,13 +100,13 @@ Findings
      - high
      - The window SRAM column stands about 14 um off the west edge, and the column between holds the pin escape
        and the AXI logic.
-     - Global-route congestion map of the first placed run (*not yet run*) and pin-side check in the floorplan
-       check in CI (*not yet run*)
+     - Global route of r5 has no overflow, with M2 at 32% and M4 at 18% of its resources, and the floorplan
+       check finds all 127 west pins on the west edge
    * - R12
      - Only signal nets were kept to M7, so a block grid on M8 or M9 would collide with the top's grid.
      - high
      - The limits set the top supply layer to M7.
-     - Routing check of a full run (*not yet run*)
+     - Routing and grid checks of the full sign-off run on r5 pass, with no wire on M8 or M9 (floorplan check)
 
 Decisions
 =========
@@ -140,12 +141,12 @@ Decisions
        SRAM inputs.
      - medium
      - It still meets the 50 ps input hold of the views by about 15 ps, so no hold buffers are planned.
-     - Hold at FF in the first full run (*not yet run*)
+     - Hold at FF of the sign-off run on r5 (passes; the clock report gives SRAM leads of 25 to 45 ps at FF)
    * - D5
      - The stage budget was taken as 750 ps.
      - low
      - A stage has about 730 ps of logic at SS with a scan flop (the block plan, section Budgets).
-     - Setup at SS in the first full run (*not yet run*)
+     - Setup at SS of the sign-off run on r5 (+18.5 ps)
 
 Not adopted
 ===========
@@ -165,7 +166,7 @@ Not adopted
      - The ceiling sits at twice the planned size, because synthesis settings alone move the count by about half.
        The planned 50,000 cells are held at the first synthesis, where ``ENGINES`` is decided from the measured
        count.
-     - Cell count of the first synthesis (*not yet run*)
+     - Cell count of the synthesis of r5 (38,962 cells, 36,521 of them logic)
    * - N2
      - Drop the throughput goal for the 7-engine option.
      - none
@@ -205,7 +206,7 @@ Second review of the plan
      - medium
      - The integration notes limit the skew between the ``clk`` and ``axi_clk`` pins to 10 ps, and the
        constraints add 10 ps to every path between the clocks (38 ps setup, 18 ps hold).
-     - Setup at SS and hold at FF of a full run (*not yet run*)
+     - Setup at SS and hold at FF of the sign-off run on r5, with 38 ps and 18 ps between the clocks (pass)
    * - S4
      - A 2160-line tile has 12 blocks in each CTU of its last CTU row. Waiting for a 16th block hangs the
        picture, and searching 16 blocks waits for pixels and entries that no source sends.

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run names the commit whose RTL and flow it used. Timing is at SS with 5% OCV and the specification's
-uncertainty. Hold is at FF. Placement runs use ideal clocks and placement parasitics.
+uncertainty. Hold is at FF. Placement runs use ideal clocks and placement parasitics, and routed runs give sign-off's figures on
+extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -34,3 +35,30 @@ uncertainty. Hold is at FF. Placement runs use ideal clocks and placement parasi
      - not run
      - not run
      - 6,085 um2
+   * - r3
+     - 2b38a7b
+     - detailed route, 2 violations
+     - +1.6 ps (global route)
+     - 0
+     - +10.0 ps (global route)
+     - 0
+     - 2 (router)
+     - 6,430 um2
+   * - r4
+     - 2b38a7b
+     - GDS, sign-off FAIL
+     - +12.5 ps
+     - 0
+     - -7.7 ps
+     - 0
+     - 0
+     - 6,432 um2
+   * - r5
+     - b5ff5aa
+     - GDS, SIGNOFF PASS
+     - +18.5 ps
+     - 0
+     - +5.7 ps
+     - 0
+     - 0
+     - 6,475 um2

@@ -22,7 +22,7 @@ if {$step in {func shift}} {
     puts "write_views: $step constraints"
     write_sdc -no_timestamp $views/mistley_tme_$step.sdc
     puts "write_views: done"
-    return
+    exit 0
 }
 
 # Read the functional constraints without the input driver, and the parasitics

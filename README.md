@@ -1,32 +1,69 @@
 # Mistley-TME
 
 Mistley-TME is the telescopic motion-estimation engine of a broadcast HEVC encoder, built as one flat ASAP7 hard
-macro, `mistley_tme`, at 1.0625 GHz (941 ps at SS) with 13 SAD engines and six SRAM macros. The design is not
-signed off.
+macro, `mistley_tme`, at 1.0625 GHz (941 ps at SS) with 13 SAD engines and six SRAM macros. Run r5 of commit
+b5ff5aa gives **SIGNOFF PASS** from the machine's `signoff` command, and the project's own checks pass on it.
 
-![placed layout](runs/p2/placed.png)
+![routed layout of run r5](runs/r5/final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS after placement, scan_en held low | WNS no worse than -47 ps | -59 ps, TNS -262 ps, 6 endpoints (`win_req_ready` feeds the request y adder) | p2 |
-| cells | about 50,000 | 39,294 placed, plus 3,196 taps and 6 SRAMs (ENGINES = 13) | p2 |
-| utilization at floorplan | 53% in a 2:1 core | 53.46%, core 224.10 x 112.05 um, die 226.26 x 114.21 um | p2 |
-| Vt mix before recovery | SLVT at most 32%, RVT at least 35% (after recovery) | RVT 85.0%, LVT 7.0%, SLVT 7.9% | p2 |
-| global-route overflow | none | 0 | p2 |
+| setup at SS, 5% OCV, 28 ps uncertainty | 941 ps met | +18.5 ps (func), +4,653 ps (shift at 10 ns) | r5 |
+| hold at FF, 8 ps uncertainty | met | +5.7 ps in both modes | r5 |
+| cells | about 50,000 placed | 43,103 placed standard cells (6,475 um2), 38,962 after synthesis, 6 SRAMs, `ENGINES` = 13 | r5 |
+| utilization at floorplan | 53% in a 2:1 core | 53.26%, core 224.64 x 112.32 um, die 226.80 x 114.48 um | r5 |
+| Vt mix | SLVT at most 32%, RVT at least 35% | RVT 87.7%, LVT 6.6%, SLVT 5.7% before recovery, so no recovery was run | r5 |
+| static IR drop | at most 3% per rail | 0.75% (5.3 mV), fed at the 189 M7 points of each rail under the top's M8 grid | r5 |
+| routing and DRC | clean, signals on M1 to M7 | 0 router violations, 0 DRC errors, nothing on M8 or M9 | r5 |
+| clock trees | axi_clk within 30 ps of clk, SRAMs on an early tap | axi_clk -8.2 ps at SS and -16.8 ps at FF from clk; SRAM leads 44 to 65 ps at SS, 25 to 45 ps at FF | r5 |
+| scan | 8 chains within 5%, lockup latch between domains | 778 or 779 registers a chain (0.1%), 1 lockup latch, shift simulation passes on the final netlist | r5 |
 | cycles per hop | at most 150 | 145.78 | bench workload |
 | hop turnaround | at most 11 cycles | 9 | bench workload |
+| coverage, mutants | 90% lines and branches | 99.74% lines, 99.46% branches, 29 of 30 mutants and 18 of 20 control mutants caught | r5 sign-off |
 
-Run p2 is synthesis through detailed placement of this commit's RTL with the committed flow at 8 threads, timed at
-SS with 5% OCV, the specification's uncertainty, ideal clocks and placement parasitics. SRAM timing rests on
-typical-only views with a 10% derate, so those figures are estimates.
+Power at the sustained workload is 72.1 mW at the typical corner, 44.2 mW of it in the SRAMs. Figures through the
+SRAMs rest on the fakeram models' typical-only views with a 10% derate, and their power on the specification's
+figures, so SRAM timing, power and IR drop are estimates. The run records in `runs/` give the history from the
+first placement (p2) to r5.
+
+## RTL freeze
+
+The RTL is frozen at commit b5ff5aa. The outline is fixed from the 53% utilization at floorplan: core 224.64 x
+112.32 um, die 226.80 x 114.48 um (25,964 um2), 2:1 with the long edge north. Later RTL changes need a reason from
+a report, a review or a failing test.
 
 ## Status
-Closed: specification documents, reference model and cases, RTL, self-checking bench (all runs pass, mutants pass
-with 4 survivors), constraints, flow through placement (run p2), where `signoff --early` ends
-SIGNOFF PARTIAL with lock, taps, exceptions, constrained and sdc passing, and the floorplan check passes.
-Open: placed WNS misses the -47 ps aim; CI runs only the model tests and `signoff run --only lock,design,bench`, not yet the flow,
-`--early` or the floorplan check; scan stitching, clock trees, routing and sign-off are not started.
+
+Closed:
+- the specification documents, the reference model and its cases;
+- the RTL and the self-checking bench (11 runs, 25 s in `signoff`);
+- constraints for the func and shift modes, with the floorplan, macro, pin, power-grid, scan-stitch and clock-tree
+  scripts;
+- routing to GDS and the hand-off views (`make views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each
+  mode);
+- the full sign-off of r5 with SIGNOFF PASS, and the own checks (`make own-checks`).
+
+Open:
+- `make signoff` has not been run from a fresh checkout as a whole. Run r5 ran every flow stage from synthesis in
+  one `make final`, and CI builds through placement from a fresh checkout.
+- The three surviving mutants (reset of the scaler's done flag, the start register copied every cycle, one state
+  match of the scaler) are judged equivalent by reading, with no test that tells them apart.
+- Eleven slew misses and a 7.7 ps hold miss on run r4 went away in r5 without a fix aimed at them. A repair stage
+  on the routed database is not part of the flow yet.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | model tests, bench, coverage, mutants, placement, floorplan and placed-design checks, `signoff --early` |
+| `make final` | synthesis to GDS in `build/flow`, each stage redone only when its inputs' content changes |
+| `make views` | the hand-off views in `build/views` |
+| `make signoff` | `make final`, the views, the own checks and the full sign-off run |
+
+Every flow run pins its thread count (`THREADS`, default 8).
 
 ## Tools
-The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts, Yosys, Verilator and
-Python 3 with pytest. Test command: `make ci`.
+
+The project needs the machine's `signoff` command (the sign-off, version 1.6d), OpenROAD-flow-scripts with the
+ASAP7 platform, OpenROAD, Yosys with `read_slang`, Icarus Verilog 13, Verilator and Python 3 with pytest. Only
+SIGNOFF PASS from `signoff` counts as signed off. Test command: `make ci`.
