@@ -5,7 +5,7 @@
 # nothing, and a setting of a late stage reruns only that stage and the ones after it.
 
 FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 FLOW_VARIANT ?= base
 NUM_CORES ?= 4
