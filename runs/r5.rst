@@ -7,7 +7,9 @@ it ended::
 
     SIGNOFF PASS mistley_tme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``record`` is not applicable in a run that writes ``runs/signoff.csv``. The project's own checks (``make
+``record`` is not applicable in a run that writes ``runs/signoff.csv``. ``make signoff THREADS=8`` on a fresh
+clone of commit 0262da0 rebuilt the same database (its global-route summary is identical) and ended SIGNOFF PASS
+in 61 minutes, with ``record`` passing on all 16 figures. The project's own checks (``make
 own-checks``) passed on the same database: four-state reset simulation, scan shift simulation of all eight chains,
 Vt mix, clock report at SS and FF, and the floorplan check.
 

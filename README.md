@@ -43,13 +43,19 @@ Closed:
   mode);
 - the full sign-off of r5 with SIGNOFF PASS, and the own checks (`make own-checks`).
 
+`make signoff THREADS=8` on a fresh clone of commit 0262da0, with an empty environment, rebuilt r5 to GDS and
+ended SIGNOFF PASS with the same figures and the own checks passing, in 61 minutes (the `lock` check is not
+applicable outside the project's own folder).
+
 Open:
-- `make signoff` has not been run from a fresh checkout as a whole. Run r5 ran every flow stage from synthesis in
-  one `make final`, and CI builds through placement from a fresh checkout.
 - The three surviving mutants (reset of the scaler's done flag, the start register copied every cycle, one state
   match of the scaler) are judged equivalent by reading, with no test that tells them apart.
-- Eleven slew misses and a 7.7 ps hold miss on run r4 went away in r5 without a fix aimed at them. A repair stage
-  on the routed database is not part of the flow yet.
+- Eleven slew misses on run r4 went away in r5 without a fix aimed at them. A repair stage on the routed database
+  is not part of the flow yet.
+- Margins are thin. The worst hold path of r5 is the 50 ps input hold of `u_ctu_sram1`, met by 5.7 ps at FF, where
+  its clock leads its neighbours by 24.9 ps against the planned 35 ps. The SRAM taps are chosen on the M5 wire
+  estimate, and the leads drift by up to 17 ps at extraction. Setup at SS has 18.5 ps, and the skew of the clk tree
+  is 69 ps at SS, mostly from the late branches behind the clock gates.
 
 ## Use
 
