@@ -2,10 +2,11 @@
 Mistley-TME integration notes
 =============================
 
-Mistley-TME is delivered as one flat hard macro, ``mistley_tme``, about 224 x 112 um by the plan's estimate (the
-LEF gives the frozen outline). The chip places two instances, one for each tile column, each with its north edge
-abutting the fetch and mode-decision cluster. This note lists what the top must provide and what it gets. The
-ports, formats and registers are in the interface specification, and the derivations in the block plan.
+Mistley-TME is delivered as one flat hard macro, ``mistley_tme``, with a die of 226.80 x 114.48 um (25,964 um2)
+and a core of 224.64 x 112.32 um. The outline is fixed and the LEF gives it. The chip places two instances, one
+for each tile column, each with its north edge abutting the fetch and mode-decision cluster. This note lists what
+the top must provide and what it gets. The ports, formats and registers are in the interface specification, and
+the derivations in the block plan.
 
 Clocks
 ======

@@ -3,8 +3,8 @@ Mistley-TME block plan
 ======================
 
 Mistley-TME is the telescopic motion-estimation engine of the broadcast HEVC encoder. It is one flat ASAP7 hard
-macro, ``mistley_tme``, with two clock ports, six SRAM macros and about 50,000 placed cells, closed at 1.0625 GHz
-and then leakage-recovered.
+macro, ``mistley_tme``, with two clock ports, six SRAM macros and 43,103 placed standard cells, closed at
+1.0625 GHz and then leakage-recovered.
 
 The chip has two instances, one for each tile column of a 2160p60 picture. For every 16x16 luma block of its tile,
 an instance runs a chain of hops. Each hop is a full-pel SAD search of 13 by 9 candidates in one reference picture.
@@ -20,7 +20,7 @@ the clocking and the floorplan, and derives the main sizes and margins.
 Single level
 ============
 
-The block is implemented as one level with no hardened partitions. About 50,000 cells and six SRAMs fit one flat
+The block is implemented as one level with no hardened partitions. About 43,000 cells and six SRAMs fit one flat
 OpenROAD run of about two hours on eight threads, and a partition would add port budgets, abstracts and a share of
 the IR budget with nothing gained in return. Flat timing across a hierarchy therefore does not apply to this block.
 
@@ -328,7 +328,7 @@ Other budgets
    * - Budget
      - Figure
    * - Cells
-     - About 50,000 placed, 13 engines of about 1,500 cells each
+     - 38,962 after synthesis and 43,103 placed with 13 engines (run r5), against the specification's about 50,000
    * - Static IR drop
      - 3% of the supply on each rail
    * - Vt mix after recovery
@@ -342,11 +342,15 @@ Floorplan
 Core size
 ---------
 
-The core is sized from the first synthesis at 53% utilization, counting standard cells and macros over the core, in
-a 2:1 rectangle with the long edge north. The outline is fixed at RTL freeze. With the planned 6,000 um2 of cells
-and 7,326 um2 of SRAM, the core is 13,326 / 0.53 = 25,143 um2. A 2:1 rectangle of that area is about 224 x 112 um.
-These figures are the plan's estimate. When the first synthesis is in, you replace them with its cell area and keep
-the ratio and the utilization.
+The core is sized from the synthesized netlist at 53% utilization, counting standard cells and macros over the
+core, in a 2:1 rectangle with the long edge north. Plain registers are counted at the size of their scan twins,
+because they are swapped for them in the floorplan stage. At ``ENGINES`` = 13 synthesis gives 38,962 standard
+cells of 6,017 um2 counted that way, and the SRAMs take 7,326 um2, so the core needs 13,343 / 0.53 = 25,176 um2.
+On the row and site grid that is a core of 224.64 x 112.32 um (52.9%; 53.26% once the taps are in) inside a die of
+226.80 x 114.48 um (25,964 um2).
+
+The outline was fixed at RTL freeze (commit b5ff5aa) and does not follow later syntheses. Placement, the tree and
+repair bring the block to 43,103 standard cells of 6,475 um2 (run r5), 55.1% of the core with the macros.
 
 Pins
 ----

@@ -75,3 +75,8 @@ max = 150
 [[goal]]
 figure = "bench_max_turnaround_cycles"
 max = 11
+
+# Outline fixed at RTL freeze: die 226.80 x 114.48 um, 2:1, from 53% utilization at floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 25965
