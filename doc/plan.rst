@@ -473,3 +473,76 @@ SLVT. After closure, a recovery stage on the routed database swaps cells toward 
 is at most 32% and RVT at least 35% of the standard cells, with every timing target still met. The adder trees are
 where SLVT is wanted, so the engine is split into three arithmetic stages (difference, compress, accumulate) and
 most of it closes in RVT and LVT. The Vt mix is reported before and after recovery.
+
+Verification
+============
+
+Mutants that no test can catch
+------------------------------
+
+Three mutants of the sign-off draw change registers whose values never reach a port, so every testbench run
+passes on them. Each was simulated on the eleven testbench runs and on four runs aimed at its line, with every
+output port compared in every cycle, and the port traces were equal in all of them. The runs that reach each
+changed line are listed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 30 30
+
+   * - Mutant
+     - Change
+     - Differs inside the design when
+     - Reached by
+   * - 5
+     - The scaler's ``done`` is not cleared by the core reset, so it follows ``state == CENTER`` in reset too
+     - A core reset edge finds the scaler in ``CENTER``
+     - ``core_reset`` (one-cycle core resets while the first blocks are admitted)
+   * - 98
+     - ``start_row`` copies ``START_ROW`` in every cycle out of reset, not only at an accepted start
+     - ``START_ROW`` is written after a start
+     - ``core_reset`` (``START_ROW`` rewritten in the write after the start), ``random``, ``fallback``
+   * - 110
+     - ``accumulator_y`` is loaded with 127 x 2^16 in every scaler state except ``CLIP`` and ``MULTIPLY``, and holds
+       in ``CLIP``
+     - Every scaled fallback center
+     - ``fallback``, ``workload``
+
+The scaler's ``done`` (mutant 5) differs only when a core reset edge finds the scaler in ``CENTER``. The design
+then clears ``done``, and the mutant raises it for one cycle. After a longer reset that cycle lies inside the
+reset, where the chain sequencer ignores ``done``, and only ``fallback_x`` and ``fallback_y`` of slot 0, which
+have no reset, load the scaler's center. After a one-cycle reset the sequencer has already left reset and also
+sets ``fallback_valid`` of slot 0, because ``scaler_slot`` resets to 0. No block is admitted until a picture
+starts, at least four cycles later, and the first block after a reset always goes to slot 0 because both slots
+are free. That admission clears ``fallback_valid`` of slot 0. A hop of a slot starts only when its
+``fallback_valid`` is set, and after an admission only the scaler's ``done`` for that block sets it, in the same
+cycle as it loads ``fallback_x`` and ``fallback_y``. The stale values are therefore replaced before any hop can
+read them.
+
+The copy of ``START_ROW`` (mutant 98) is read only in the two cycles after an accepted start, through
+``picture_blocks`` in the cycle of ``picture_start`` and through ``load_row`` and ``admit_row`` in the cycle of
+``picture_begin``. A start event is raised only in the first ``clk`` cycle after the ``axi_clk`` edge at which
+the start toggle changed, because the core's copy of the toggle follows it in every cycle. Let that edge be
+edge k. ``START_ROW`` belongs to the ``axi_clk`` domain, so a write or an AXI reset can change it only at an
+``axi_clk`` edge, which is every second ``clk`` edge. The design copies ``START_ROW`` at edge k + 1, and the
+mutant copies it again at edge k + 2. Both copies take the value held since edge k, so both designs read the same
+``start_row`` in both cycles. Until the next accepted start nothing reads it, and both copy again at that start.
+The mutant rests on the clock ratio, which no formal check of a single clock knows.
+
+The scaler accumulator (mutant 110) is read only in ``MULTIPLY``, through ``partial_y``, and in ``ROUND``,
+through ``rounded_y``. ``CLIP`` is entered only from ``SCALE`` and lasts one cycle, and ``MULTIPLY`` is entered
+only from ``CLIP``. The design loads 127 x 2^16 at the ``CLIP`` edge. The mutant loads the same value at the last
+``SCALE`` edge and holds it through ``CLIP``, so both start ``MULTIPLY`` from the same value and compute the same
+16 steps and the same ``ROUND`` result. The extra loads in the other states are overwritten before the next read.
+A reset only returns the state to ``IDLE``, from which ``MULTIPLY`` can be reached only through ``SCALE`` and
+``CLIP``.
+
+Short resets
+------------
+
+The ``core_reset`` run also applies four one-cycle core resets, 0 to 3 cycles after the first window request of a
+picture. With the current pipeline the reset one cycle after the request lands while the scaler is in ``CENTER``
+for the second block, which is the case of mutant 5. After each reset the testbench checks that the engine takes
+no traffic and that no picture starts. The last picture of the run is then checked against the reference model,
+with ``START_ROW`` rewritten in the write that follows its start. The testbench's fetch unit drops a request taken
+at the edge after the reset pin is sampled low, as the interface specification requires of the sink. A one-cycle
+AXI reset is not applied by any run.

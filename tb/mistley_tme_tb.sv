@@ -607,10 +607,11 @@ module mistley_tme_tb;
       win_row_valid <= 1'b1;
       win_row_data <= {8{32'hDEAD_BEEF}};
     end else begin
-      // Take a request
-      if (win_req_valid === 1'b1 && win_req_ready) begin
+      // Take a request. One taken at the edge after the pin was sampled low is stale and is dropped, which
+      // matters after a one-cycle reset, where that edge already runs outside the reset branch.
+      if (win_req_valid === 1'b1 && win_req_ready && core_reset_q) begin
         if (trace_beats > 0) $display("cycle %0d: request %s", cycle, describe_request(win_req_data));
-        if (checks_enabled && core_reset_q) check_request(win_req_data);
+        if (checks_enabled) check_request(win_req_data);
         if (fetch_tail - fetch_head >= FETCH_QUEUE) fail("fetch queue overflow");
         fetch_request[fetch_tail % FETCH_QUEUE] = win_req_data;
         fetch_due[fetch_tail % FETCH_QUEUE] = cycle + (random_latency ?
@@ -1310,6 +1311,27 @@ module mistley_tme_tb;
     expect_register(ADDR_START_ROW, 32'h0, "START_ROW after the AXI reset");
   endtask
 
+  // One-cycle core reset a few cycles after the picture's first window request
+  task automatic core_reset_short_step(input int delay);
+    int waited;
+    waited = 0;
+    while (win_req_valid !== 1'b1 && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (win_req_valid !== 1'b1) begin
+      fail("no window request after the start");
+      return;
+    end
+    repeat (delay) @(negedge clk);
+    $display("cycle %0d: one-cycle core reset, %0d cycles after the first window request", cycle, delay);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    scoreboard_armed = 1'b0;
+    wait_cycles(16);
+  endtask
+
   // Core reset with a start written in the first axi_clk cycle after it ends. Depending on the axi_clk phase the
   // write commits one or two clk edges after edge B, which samples rst_n high, and only the second is taken.
   task automatic core_reset_start_step(input int commit_edge);
@@ -1398,6 +1420,7 @@ module mistley_tme_tb;
     STEP_FINISH_PICTURE,
     STEP_CORE_RESET,
     STEP_CORE_RESET_START,
+    STEP_CORE_RESET_SHORT,
     STEP_AXI_RESET,
     STEP_EXPECT_IDLE,
     STEP_CHECK_REGISTERS,
@@ -1418,6 +1441,7 @@ module mistley_tme_tb;
       STEP_FINISH_PICTURE: finish_picture_step();
       STEP_CORE_RESET: core_reset_pulse_step(step_number, step_flag);
       STEP_CORE_RESET_START: core_reset_start_step(step_number);
+      STEP_CORE_RESET_SHORT: core_reset_short_step(step_number);
       STEP_AXI_RESET: axi_reset_pulse_step(step_number, step_flag);
       STEP_EXPECT_IDLE: expect_idle_step(step_text);
       STEP_CHECK_REGISTERS: check_registers_step();
@@ -1455,6 +1479,11 @@ module mistley_tme_tb;
   task automatic core_reset_start(input int commit_edge);
     step_number = commit_edge;
     run_step(STEP_CORE_RESET_START);
+  endtask
+
+  task automatic core_reset_short(input int delay);
+    step_number = delay;
+    run_step(STEP_CORE_RESET_SHORT);
   endtask
 
   task automatic axi_reset_pulse(input int length, input bit hold_start = 1'b0);
@@ -1541,6 +1570,21 @@ module mistley_tme_tb;
       expect_idle("after a core reset in mid traffic");
     end
     start_picture();
+    finish_picture();
+
+    // One-cycle resets while the first blocks are admitted and their fallback centers are computed
+    load_case("small");
+    program_case();
+    for (int delay = 0; delay < 4; delay++) begin
+      start_picture();
+      core_reset_short(delay);
+      stream_armed = 1'b1;
+      expect_idle("after a one-cycle core reset");
+    end
+
+    // Rewrite START_ROW in the write after the start, which must not reach the picture
+    start_picture();
+    axi_write(ADDR_START_ROW, 32'h0000_0003);
     finish_picture();
   endtask
 
@@ -1729,7 +1773,8 @@ module mistley_tme_tb;
       end
       "core_reset": begin
         $display({"covers: R1, R4 and S2 for the core reset alone in mid traffic and idle, S4, starts dropped and ",
-                  "taken in the first axi_clk cycle after the reset"});
+                  "taken in the first axi_clk cycle after the reset, one-cycle resets during admission, START_ROW ",
+                  "rewritten right after a start"});
         configure_random(75, 75, 75, 75, 75);
         rewrite_parameters = 1'b0;
         scenario_core_reset();
