@@ -19,7 +19,7 @@ cases:
 test-model:
 	$(PYTHON) -m pytest -q model
 	$(PYTHON) model/gen_cases.py --out build/cases_check
-	diff -r -x floorplan_bad -x placed_bad tests/cases build/cases_check
+	diff -r -x floorplan_bad -x placed_bad -x views_bad -x vt_mix_bad tests/cases build/cases_check
 
 # Lock, design description and the self-checking bench
 bench:
@@ -37,6 +37,7 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants -j $(THREADS)
 
 include flow/flow.mk
+include flow/recover.mk
 
 # Constraints and taps on the placed database
 early: place
