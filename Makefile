@@ -65,20 +65,31 @@ check-placed: place
 	done
 
 # Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode
-VIEWS_DIR = $(abspath build/views)
+# ASAP7 has one set of extraction rules, which sign-off uses at both corners, so one SPEF serves SS and FF.
+VIEWS_VARIANT ?= $(FLOW_VARIANT)
+VIEWS_DIR = $(abspath build/views/$(VIEWS_VARIANT))
+VIEWS_RESULTS = $(FLOW_WORK)/results/asap7/mistley_tme/$(VIEWS_VARIANT)
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+VIEWS_CONFIG ?= $(CONFIG)
 
-views: final
-	@mkdir -p $(VIEWS_DIR)
+# Build the database first only for the flow's own variant; another variant's database must exist
+views: $(if $(filter $(FLOW_VARIANT),$(VIEWS_VARIANT)),final)
+	@test -f $(VIEWS_RESULTS)/6_final.odb || { echo "views: no final database in $(VIEWS_RESULTS)"; exit 1; }
+	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_LOGS)
 	@for step in slow fast func shift; do \
-	    echo "views: $$step"; \
-	    $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$step \
+	    echo "views: $(VIEWS_VARIANT) $$step"; \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/write_views.tcl RUN_LOG_NAME_STEM=$$step \
+	        RESULTS_DIR=$(VIEWS_RESULTS) LOG_DIR=$(VIEWS_LOGS) REPORTS_DIR=$(VIEWS_LOGS) OBJECTS_DIR=$(VIEWS_LOGS) \
 	        VIEWS_STEP=$$step VIEWS_DIR=$(VIEWS_DIR) PROJECT_DIR=$(FLOW_PROJECT) \
 	        $$(case $$step in slow|fast) echo CORNERS=$$step;; esac) > /dev/null \
-	        && grep -q '^write_views: done' $(CHECK_PLACED_LOGS)/views_$$step.log \
-	        || { echo "views: $$step failed, see $(CHECK_PLACED_LOGS)/views_$$step.log"; exit 1; }; \
+	        && grep -q '^write_views: done' $(VIEWS_LOGS)/$$step.log \
+	        || { echo "views: $$step failed, see $(VIEWS_LOGS)/$$step.log"; exit 1; }; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/mistley_tme.gds
-	@ls $(VIEWS_DIR)
+	install -m 644 $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/mistley_tme.gds
+	install -m 644 $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/mistley_tme.spef
+	@ls -l $(VIEWS_DIR)
+	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --config $(VIEWS_CONFIG)
 
 # The project's own checks on the final database: reset states, scan shift, Vt mix, clock trees and floorplan
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
