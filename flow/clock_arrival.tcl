@@ -128,3 +128,12 @@ proc ::clock_arrival_ps::macro_neighbours {inst_name register_pins} {
     }
     return $neighbours
 }
+
+# Estimate clock wires as extraction reads them
+# Clock nets route with double spacing, so extraction reads less capacitance than the M5 layer figure. Fitted on
+# r5 (every register and SRAM clock pin, placement estimate against extracted arrival), 19.3 ohm/um and
+# 0.115 fF/um leave a mean error of about 1 ps at SS and FF, where the M5 figure read the registers 46 ps late at
+# SS and 24 ps late at FF.
+proc ::clock_arrival_ps::set_clock_wire_rc {} {
+    set_wire_rc -clock -resistance 0.0193 -capacitance 0.115
+}

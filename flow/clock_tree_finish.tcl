@@ -11,10 +11,10 @@ proc microns {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# Measure a tree's mean register arrival at SS
-proc tree_mean {clock} {
+# Measure a tree's mean register arrival at a corner
+proc tree_mean {clock {corner slow}} {
     set pins [dict get [::clock_arrival_ps::register_pins] $clock]
-    return [lindex [::clock_arrival_ps::summary $pins $clock slow] 2]
+    return [lindex [::clock_arrival_ps::summary $pins $clock $corner] 2]
 }
 
 # List the buffers and inverters of a clock's tree, from its port down to the registers, clock gates and macros
@@ -63,6 +63,7 @@ foreach clock {clk axi_clk} {
 
 # Time the built trees
 set_propagated_clock [all_clocks]
+::clock_arrival_ps::set_clock_wire_rc
 estimate_parasitics -placement
 
 # Find the taps of the clk tree
@@ -97,7 +98,12 @@ puts "clock_tree_finish: [llength $taps] taps on the clk tree"
 # their setup room. Each SRAM gets a branch of two buffers: one at the tap, so that the tap's other sinks see one
 # buffer input and no long wire, and one beside the SRAM's clock pin, so that the pin sees a sharp edge. The tap
 # is the latest one that still arrives early enough, and delay buffers beside the SRAM make up the rest.
-set lead 60.0
+# The lead is aimed 6 ps above the plan's 60 and held to 60 to 76 ps, because extraction read the leads of r4 and r5
+# from 13 ps shorter to 9 ps longer than the calibrated estimate, and a short lead costs hold at every input. Branches
+# over 100 um came out up to 22 ps shorter, because their wires are not double spaced as the tree's are.
+set lead 66.0
+set lead_floor 60.0
+set lead_ceiling 76.0
 set branch_master [$db findMaster BUFx4_ASAP7_75t_R]
 set delay_cell BUFx2_ASAP7_75t_R
 set delay_master [$db findMaster $delay_cell]
@@ -187,7 +193,7 @@ foreach entry $::sram_clock_pins {
         if {![llength $best] || $arrival < [lindex $best 1]} {
             set best [list $net $arrival $x $y]
         }
-        if {$arrival <= $target + 10.0} {
+        if {$arrival <= $around - $lead_floor} {
             set best [list $net $arrival $x $y]
             break
         }
@@ -205,7 +211,7 @@ foreach entry $::sram_clock_pins {
 
     # Pad the branch with delay buffers beside the SRAM's buffer
     set padding 0
-    while {$target - $arrival > 15.0 && $padding < 8} {
+    while {$around - $arrival > $lead_ceiling && $padding < 8} {
         set delay [add_cell $delay_master sram_clock_delay_${index}_$padding \
             [expr {$drive_x + $side * ($padding + 2) * $dbu}] $drive_y]
         [$delay findITerm A] connect [[$drive findITerm A] getNet]
@@ -213,20 +219,25 @@ foreach entry $::sram_clock_pins {
         set arrival [sram_arrival $timing_pin]
         incr padding
     }
-    puts [format "clock_tree_finish: %s on %s with %d delay buffers, arrival %.1f ps, registers around it %.1f ps, lead %.1f ps at SS" \
-        $inst_name [$net getName] $padding $arrival $around [expr {$around - $arrival}]]
+    set around_fast [lindex [::clock_arrival_ps::summary $neighbours clk fast] 2]
+    set arrival_fast [::clock_arrival_ps::at_pin $timing_pin clk fast]
+    puts [format "clock_tree_finish: %s on %s with %d delay buffers, arrival %.1f ps, registers around it %.1f ps, lead %.1f ps at SS, %.1f ps at FF" \
+        $inst_name [$net getName] $padding $arrival $around [expr {$around - $arrival}] [expr {$around_fast - $arrival_fast}]]
     incr index
 }
 
 # Balance the two trees
 # Every register crossing is timed as one clk cycle, so the mean insertion delays of clk and axi_clk are kept within
-# 30 ps of each other. Delay buffers go between the earlier clock's port and its root buffer, one at a time, placed
-# next to the port.
+# 30 ps of each other at both corners. Delay buffers go between the earlier clock's port and its root buffer, one at
+# a time, placed next to the port. The gap is balanced on its mean over SS and FF, because the delay buffers are
+# relatively slower at SS, and a chain matched at SS alone left axi_clk 27.5 ps early at FF after extraction.
 set delay_count 0
 while {1} {
-    set gap [expr {[tree_mean clk] - [tree_mean axi_clk]}]
-    puts [format "clock_tree_finish: clk mean minus axi_clk mean %.1f ps at SS after %d delay buffers" $gap \
-        $delay_count]
+    set gap_slow [expr {[tree_mean clk slow] - [tree_mean axi_clk slow]}]
+    set gap_fast [expr {[tree_mean clk fast] - [tree_mean axi_clk fast]}]
+    set gap [expr {($gap_slow + $gap_fast) / 2.0}]
+    puts [format "clock_tree_finish: clk mean minus axi_clk mean %.1f ps at SS, %.1f ps at FF after %d delay buffers" \
+        $gap_slow $gap_fast $delay_count]
     if {abs($gap) <= 10.0} {
         break
     }
@@ -264,13 +275,41 @@ proc report_corners {label} {
 }
 report_corners "before repair"
 
+# Measure the worst hold slack at the SRAM inputs, in ps
+proc sram_input_hold {} {
+    set worst {}
+    foreach entry $::sram_clock_pins {
+        foreach pin [get_pins -of_objects [get_cells [lindex $entry 0]] -filter "direction==input"] {
+            if {[get_property $pin is_clock]} {
+                continue
+            }
+            set slack [get_property $pin slack_min]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
 # Repair setup and hold
+# The SRAM inputs are repaired to a larger hold margin than the rest, by a larger hold uncertainty on the SRAM clock
+# pins while repair runs, because a lead that comes out short after extraction takes hold slack from all of an
+# SRAM's inputs at once.
+set sram_pins [lmap entry $::sram_clock_pins {get_pins [lindex $entry 0]/[lindex $entry 1]}]
+set sram_uncertainty [expr {8.0 + $::env(CLOCK_TREE_SRAM_HOLD_MARGIN) - $::env(CLOCK_TREE_HOLD_MARGIN)}]
+puts [format "clock_tree_finish: SRAM input hold worst %.1f ps before repair" [sram_input_hold]]
+set_clock_uncertainty -hold $sram_uncertainty $sram_pins
+puts [format "clock_tree_finish: SRAM input hold worst %.1f ps with %.0f ps of uncertainty on the SRAM clock pins" \
+    [sram_input_hold] $sram_uncertainty]
 set ::env(HOLD_SLACK_MARGIN) $::env(CLOCK_TREE_HOLD_MARGIN)
 repair_timing_helper
+unset_clock_uncertainty -hold $sram_pins
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_corners "after repair"
+puts [format "clock_tree_finish: SRAM input hold worst %.1f ps after repair" [sram_input_hold]]
 report_design_area
 
 # Write the worst paths and the trees' arrivals

@@ -59,10 +59,23 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 0
 
+# Slew and load margins of every repair_design run: placement, global route and the routed repair
+# Extraction read slews up to 30 ps (10%) above the global-route estimate within 10% of the 320 ps limit (r4, r5).
+export SLEW_MARGIN = 10
+# Extraction read output loads up to 15% above the global-route estimate (r5).
+export CAP_MARGIN = 15
+
 # Clock tree
+# Each buffer level of the clk tree costs about 40 ps at SS, so the tree is built from BUFx16f with clusters of up
+# to 30 registers within 40 um. On r5's placement that took one level off the engine branches, the deepest ones (r5
+# had BUFx8 leaves of about 9 registers), and the extracted mean insertion delay at SS fell from 359 to 314 ps.
+# Wider clusters took off no more levels and brought the clock pin slew near the 60 ps limit at TT.
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_R \
+    -buf_list "$(CTS_BUF_LIST)" -sink_clustering_size 30 -sink_clustering_max_diameter 40
+
 # Repair runs in the post-tree hook, after the constraints are read again on the built tree, so that the port
 # budgets count from the tree's own mean arrival.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_finish.tcl
@@ -71,6 +84,10 @@ export CLOCK_TREE_SDC = $(SDC_FILE)
 # Hold is repaired with 20 ps of margin after the tree, where the flow elsewhere keeps 10. Extraction after routing
 # read a scan-in hold path 15 ps worse than the tree's placement estimates.
 export CLOCK_TREE_HOLD_MARGIN = 20
+# The SRAM inputs get 37 ps. In a routed trial of this tree on r5's placement, the long branch (106 um) to
+# u_ctu_sram1 came out 14 ps later at FF than estimated, and its inputs went from at least 30 ps of hold slack at
+# the tree to 13.7 ps after extraction.
+export CLOCK_TREE_SRAM_HOLD_MARGIN = 37
 
 # Routing
 # Signals route on M2 to M7 (the layer range is set with the floorplan), because M1 carries the rails.

@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,core_size.tcl pins.tcl scan
 PLACE_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl place_finish.tcl)
 CTS_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,clock_arrival.tcl clock_tree_prepare.tcl clock_tree_finish.tcl)
 ROUTE_INPUTS = $(FLOW_PROJECT)/flow/global_route_check.tcl
-FINAL_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,clock_arrival.tcl final_timing.tcl)
+FINAL_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,clock_arrival.tcl routed_repair.tcl final_timing.tcl)
 
 # Print the lines of config.mk from one section heading to the next (an empty name: from the start, to the end)
 comma := ,
@@ -113,12 +113,16 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.digest
 	    test "$$violations" = 0
 	cp $< $@
 
-# Fill, final report and GDS
+# Fill, repair on extracted parasitics, final report and GDS
+# The repair stage rewrites 5_route.odb only when it changed something, and stops the build on any timing, slew,
+# capacitance or fanout miss or router violation left after it.
 $(FLOW_STAMPS)/final.digest: $(FLOW_STAMPS)/route.done flow-force
 	$(call flow_digest,$@,$(FLOW_STAMPS)/route.done $(FINAL_INPUTS),$(call config_section,Finishing,))
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.digest
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds elapsed
 	cp $< $@
 

@@ -3,7 +3,7 @@
 # Run: openroad -no_init -no_splash -exit scripts/clock_report.tcl
 # with CLOCK_REPORT_ODB set to the database and CLOCK_REPORT_CORNER to slow or fast. CLOCK_REPORT_SPEF names the
 # parasitics; without it a .spef of the database's name beside it is read, else wires are estimated from placement
-# (clock wires on M5, as in the flow).
+# (clock wires as the flow estimates them after the tree is built).
 
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $project_root flow clock_arrival.tcl]
@@ -60,9 +60,10 @@ if {[file exists $spef]} {
 } else {
     puts "clock_report: no parasitics file, estimating wires from placement"
     source [file join $flow_home platforms asap7 setRC.tcl]
-    set_wire_rc -clock -layer M5
+    ::clock_arrival_ps::set_clock_wire_rc
     estimate_parasitics -placement
 }
+set extracted [file exists $spef]
 
 set failures 0
 proc check {ok message} {
@@ -132,6 +133,39 @@ foreach entry $macro_pins {
         [lindex $around 2] $lead]
     check [expr {abs($lead - $planned_lead) <= $lead_tolerance}] \
         [format "%s lead %.1f ps (%.0f +- %.0f at %s)" $inst_name $lead $planned_lead $lead_tolerance $corner]
+}
+
+# Measure hold at the SRAM inputs
+# At FF on extracted parasitics every SRAM input keeps 17 ps of hold slack. That is the largest drift of an SRAM lead
+# from the tree's estimate to extraction seen so far (r4), so a lead that moves as far again still leaves hold met.
+set hold_floor 17.0
+puts [format "clock_report: %-28s %8s %12s" SRAM inputs "worst hold"]
+foreach entry $macro_pins {
+    set inst_name [lindex $entry 0]
+    set worst {}
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction==input"] {
+        if {[get_property $pin is_clock]} {
+            continue
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || ![string is double $slack] || $slack > 1e20} {
+            continue
+        }
+        incr count
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        check 0 "$inst_name has no timed input"
+        continue
+    }
+    puts [format "clock_report: %-28s %8d %12.1f" $inst_name $count $worst]
+    if {$corner eq "fast" && $extracted} {
+        check [expr {$worst >= $hold_floor}] \
+            [format "%s input hold %.1f ps (at least %.0f at fast, extracted)" $inst_name $worst $hold_floor]
+    }
 }
 
 if {$failures} {
