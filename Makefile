@@ -91,30 +91,48 @@ views: $(if $(filter $(FLOW_VARIANT),$(VIEWS_VARIANT)),final)
 	@ls -l $(VIEWS_DIR)
 	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --config $(VIEWS_CONFIG)
 
-# The project's own checks on the final database: reset states, scan shift, Vt mix, clock trees and floorplan
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+# The project's own checks on a final database: reset states, scan shift, Vt mix, clock trees and floorplan
+# OWN_VARIANT names the database (default the base); the floorplan is always the base's.
+OWN_VARIANT ?= $(FLOW_VARIANT)
+OWN_ODB = $(FLOW_WORK)/results/asap7/mistley_tme/$(OWN_VARIANT)/6_final.odb
 OPENROAD_SCRIPT = openroad -threads $(THREADS) -no_init -no_splash -exit
 
-own-checks: final
-	@failed=""; \
+own-checks: $(if $(filter $(RECOVER_VARIANT),$(OWN_VARIANT)),recover,final)
+	@echo "own-checks: $(OWN_VARIANT)"; \
+	failed=""; \
 	scripts/four_state_sim.sh || failed="$$failed four-state"; \
-	scripts/scan_shift_sim.sh $(FINAL_ODB) || failed="$$failed scan-shift"; \
-	VT_MIX_ODB=$(FINAL_ODB) $(OPENROAD_SCRIPT) scripts/vt_mix.tcl || failed="$$failed vt-mix"; \
+	SCAN_SIM_DIR=build/scan_sim/$(OWN_VARIANT) scripts/scan_shift_sim.sh $(OWN_ODB) || failed="$$failed scan-shift"; \
+	VT_MIX_ODB=$(OWN_ODB) $(OPENROAD_SCRIPT) scripts/vt_mix.tcl || failed="$$failed vt-mix"; \
 	for corner in slow fast; do \
-	    CLOCK_REPORT_ODB=$(FINAL_ODB) CLOCK_REPORT_CORNER=$$corner $(OPENROAD_SCRIPT) scripts/clock_report.tcl \
+	    CLOCK_REPORT_ODB=$(OWN_ODB) CLOCK_REPORT_CORNER=$$corner $(OPENROAD_SCRIPT) scripts/clock_report.tcl \
 	        || failed="$$failed clock-$$corner"; \
 	done; \
-	PLACED_ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+	PLACED_ODB=$(OWN_ODB) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
 	    $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl || failed="$$failed floorplan"; \
-	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
-	echo "own-checks: all passed"
+	if [ -n "$$failed" ]; then echo "own-checks: $(OWN_VARIANT) FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: $(OWN_VARIANT) all passed"
 
-# Everything from a clean checkout to GDS, the hand-off views, the own checks and the full sign-off run
-signoff: final views
+# Everything from a clean checkout: both databases with their GDS and views, the Vt reports, the own checks on
+# both, and the full sign-off of both configurations (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+RECOVER_CONFIG := signoff/mistley_tme_recovered.toml
+SIGNOFF_ARGS ?=
+
+signoff: final recover
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(RECOVER_VARIANT) VIEWS_CONFIG=$(RECOVER_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory vt-mix-reports || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j $(THREADS) || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory own-checks OWN_VARIANT=$(RECOVER_VARIANT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j $(THREADS) $(SIGNOFF_ARGS) \
+	    -D variant=$(FLOW_VARIANT) > build/signoff/full.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run $(RECOVER_CONFIG) --out build/signoff/recovered -j $(THREADS) $(SIGNOFF_ARGS) \
+	    -D variant=$(RECOVER_VARIANT) -D base_variant=$(FLOW_VARIANT) > build/signoff/recovered.log 2>&1 & recovered=$$!; \
+	wait $$base || status=1; \
+	wait $$recovered || status=1; \
+	tail -3 build/signoff/full.log build/signoff/recovered.log; \
+	if [ $$status != 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
+	echo "signoff: both configurations and the own checks passed"
 
 ci: test-model bench coverage mutants check-floorplan check-placed early
 

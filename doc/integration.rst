@@ -65,7 +65,9 @@ Port timing
 ===========
 
 The block is closed with these external delays. The top must keep its own part of each path within the outside
-figure, measured from the clock edge at the block's pins.
+figure. The figure is measured from the clock edge as it reaches the block's registers, which is the edge at the
+clock pin plus the block's mean insertion delay. The Liberty views give that delay as the latency of each clock
+pin, so a top that balances its tree to the views sees exactly these figures.
 
 .. list-table::
    :header-rows: 1
@@ -113,28 +115,41 @@ on M4 and M6. The LEF gives every pin's layer and position.
 Views
 =====
 
-The hand-off holds these views of the recovered, signed-off database:
+The hand-off holds these views of the leakage-recovered, signed-off database. ``make views`` writes them into
+``build/views/recovered``, and the LEF and both Liberty files are also kept in the repository under ``views/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
    * - View
      - Contents
-   * - GDS
-     - Layout of the macro
-   * - LEF
+   * - ``mistley_tme.gds``
+     - Layout of the macro. The SRAM macros are empty cells, because the kit has no layout for them.
+   * - ``mistley_tme.lef``
      - Outline, pins, obstructions on M1 to M7 and the M7 supply straps
-   * - Liberty
-     - Interface timing at SS (0.63 V, 100 C) and at FF
-   * - Netlist
-     - Verilog of the final database, with scan chains
-   * - SPEF
-     - Parasitics of the final database
-   * - SDC
-     - Constraints of the functional and shift modes
-   * - Vt-mix reports
-     - The mix of threshold flavours before and after recovery
+   * - ``mistley_tme_slow.lib``, ``mistley_tme_fast.lib``
+     - Interface timing at SS (0.63 V, 100 C) and at FF (0.77 V), each written in a session with only its own
+       corner loaded
+   * - ``mistley_tme.v``
+     - Verilog of the final database, with the scan chains and without physical-only cells
+   * - ``mistley_tme.spef``
+     - Parasitics of the final database. The kit has one set of extraction rules, so the same file serves SS and
+       FF.
+   * - ``mistley_tme_func.sdc``, ``mistley_tme_shift.sdc``
+     - Constraints of the functional and shift modes, with every budget resolved to numbers
 
-The SRAM macros have typical-only views. Every figure that rests on them (SRAM path timing with its 10% derate,
-SRAM power for the IR analysis and the SRAM part of the Liberty views) is an estimate.
+Each Liberty view holds, for every port, the setup and hold of each input against ``clk`` or ``axi_clk``, the
+clock-to-output delay of each output as a table over load, the pin capacitances, and the minimum and maximum
+latency of both clock pins. The views are written without the input driver, so you add your own drivers' delays.
+
+The views leave out the following, which you must cover at the top:
+
+- Every path inside the block, the single-cycle crossings between ``clk`` and ``axi_clk`` among them. The 10 ps
+  pin skew limit of section Clocks is therefore invisible to the top's timing.
+- The 5% on-chip variation and the clock uncertainty with which the block is closed. Derate the block's arcs as
+  you derate your own cells.
+- The shift mode. ``scan_en`` has no arc in the views.
+
+No port arc passes through an SRAM, so the SRAMs' typical-only views affect only paths inside the block. Every
+figure that rests on them (SRAM path timing with its 10% derate, SRAM power and the IR analysis) is an estimate.

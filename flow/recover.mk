@@ -49,7 +49,7 @@ $(RECOVER_STAMPS)/recover.digest: $(RECOVER_BASE) flow-force
 $(RECOVER_STAMPS)/recover.done: $(RECOVER_STAMPS)/recover.digest
 	@mkdir -p $(RECOVER_RESULTS) $(RECOVER_LOGS)
 	rm -f $(addprefix $(RECOVER_RESULTS)/,6_final.odb 6_final.def 6_final.gds 6_1_merged.gds)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.sdc $(RECOVER_RESULTS)/
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(RECOVER_RESULTS)/
 	set -o pipefail; RECOVER_ODB=$(FLOW_RESULTS)/6_final.odb RECOVER_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	    RECOVER_OUT=$(RECOVER_RESULTS)/6_final.odb RECOVER_DEF=$(RECOVER_RESULTS)/6_final.def \
 	    RECOVER_FLAVOURS="$(RECOVER_FLAVOURS)" \

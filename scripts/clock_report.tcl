@@ -24,7 +24,7 @@ if {![file exists $odb]} {
     fail_now "no database $odb"
 }
 
-# Read the corner's libraries
+# Pick the corner
 # The plan's SRAM lead is about 60 ps at SS and shrinks to about 35 ps at FF.
 switch -- $corner {
     slow { set process SS; set planned_lead 60.0 }
@@ -34,8 +34,15 @@ switch -- $corner {
 set lead_tolerance 20.0
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set library_dir [file join $flow_home platforms asap7 lib NLDM]
+
+# Read the database
+puts "clock_report: reading $odb at the $corner corner"
+read_db $odb
+
+# Read every flavour's libraries once the database is in
+# A leakage-recovered database holds cells of the SRAM flavour, whose arcs are lost if the Liberty comes first.
 # Take the same library releases as the platform, because some groups ship two
-foreach flavour {RVT LVT SLVT} {
+foreach flavour {RVT LVT SLVT SRAM} {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
         set files [glob -nocomplain [file join $library_dir asap7sc7p5t_${group}_${flavour}_${process}_nldm_$release.lib*]]
         if {[llength $files] != 1} {
@@ -48,9 +55,7 @@ foreach sram {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
     read_liberty [file join $library_dir $sram.lib]
 }
 
-# Read the database, constraints and parasitics
-puts "clock_report: reading $odb at the $corner corner"
-read_db $odb
+# Read the constraints and parasitics
 set ::clock_tree_built 1
 read_sdc [file join $project_root constraints func.sdc]
 set spef [expr {[info exists ::env(CLOCK_REPORT_SPEF)] ? $::env(CLOCK_REPORT_SPEF) : "[file rootname $odb].spef"}]

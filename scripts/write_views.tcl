@@ -13,6 +13,30 @@ file mkdir $views $views/reports
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $results/6_final.odb
 set ::clock_tree_built 1
+
+# Read the SRAM flavour's libraries when the database holds its cells
+# The platform reads a flavour's Liberty only when ASAP7_USE_VT names it, which it cannot do for SRAM. The files
+# are read after the database, because cells of this flavour lose their arcs when the Liberty comes first.
+set sram_flavour 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *_ASAP7_75t_SRAM [[$inst getMaster] getName]]} {
+        set sram_flavour 1
+        break
+    }
+}
+if {$sram_flavour} {
+    foreach corner $::env(CORNERS) {
+        set process [dict get {slow SS fast FF} $corner]
+        foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+            set files [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_SRAM_${process}_nldm_$release.lib*]
+            if {[llength $files] != 1} {
+                error "write_views: expected one $group SRAM library at $process, found [llength $files]"
+            }
+            read_liberty -corner $corner [lindex $files 0]
+        }
+    }
+    puts "write_views: SRAM flavour libraries read for [join $::env(CORNERS) { and }]"
+}
 if {![file exists $spef]} {
     error "write_views: no 6_final.spef in $results"
 }

@@ -25,3 +25,16 @@ start = "build/flow/results/asap7/mistley_tme/$base_variant/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 reason = "leakage recovery swaps cells between Vt flavours of one footprint on the routed database, so no port, pin, cell place, clock tree cell or wire may move"
+
+# Hand-off views: the committed LEF and Liberty equal the ones that make views writes from the judged database
+[[rebuilt]]
+committed = "views/mistley_tme.lef"
+built = "build/views/$variant/mistley_tme.lef"
+
+[[rebuilt]]
+committed = "views/mistley_tme_slow.lib"
+built = "build/views/$variant/mistley_tme_slow.lib"
+
+[[rebuilt]]
+committed = "views/mistley_tme_fast.lib"
+built = "build/views/$variant/mistley_tme_fast.lib"
