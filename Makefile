@@ -130,7 +130,7 @@ signoff: final recover
 	    -D variant=$(RECOVER_VARIANT) -D base_variant=$(FLOW_VARIANT) > build/signoff/recovered.log 2>&1 & recovered=$$!; \
 	wait $$base || status=1; \
 	wait $$recovered || status=1; \
-	tail -3 build/signoff/full.log build/signoff/recovered.log; \
+	tail -n 3 build/signoff/full.log build/signoff/recovered.log; \
 	if [ $$status != 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: both configurations and the own checks passed"
 
