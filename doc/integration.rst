@@ -112,6 +112,36 @@ Within each interface the data bus runs from its LSB at the west end, followed b
 pins on the north edge. The AXI slave, both clocks, both resets and the scan ports, 127 pins, sit on the west edge
 on M4 and M6. The LEF gives every pin's layer and position.
 
+Threshold flavours and leakage
+==============================
+
+The delivered database is leakage-recovered. Its standard cells are of four threshold flavours with the same
+footprints, and the clock trees and registers keep the flavours they were built with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour
+     - Cells
+     - Share
+   * - SLVT
+     - 876
+     - 2.07%
+   * - LVT
+     - 680
+     - 1.61%
+   * - RVT
+     - 15,358
+     - 36.32%
+   * - SRAM (highest Vt)
+     - 25,370
+     - 60.00%
+
+Leakage of the standard cells is 12.0 uW at TT and 99.9 uW at SS (32.4 and 240.0 uW before recovery). The six
+SRAM macros add 773 uW by their typical-only views, which give no other corner. These figures are from run r6.
+The GDS holds the cells of all four flavours, so your own stream-out and checks must read the kit's SRAM-flavour
+library as well.
+
 Views
 =====
 

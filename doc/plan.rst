@@ -469,10 +469,28 @@ Vt plan
 =======
 
 Synthesis maps to RVT as the primary flavour, registers and clock buffers included, and repair may use LVT and
-SLVT. After closure, a recovery stage on the routed database swaps cells toward RVT in order of slack, until SLVT
-is at most 32% and RVT at least 35% of the standard cells, with every timing target still met. The adder trees are
-where SLVT is wanted, so the engine is split into three arithmetic stages (difference, compress, accumulate) and
-most of it closes in RVT and LVT. The Vt mix is reported before and after recovery.
+SLVT. After closure, a recovery stage on the routed database (``make recover``) swaps each cell to the
+highest-Vt flavour that its timing allows, among SLVT, LVT, RVT and the kit's SRAM flavour. The four flavours have
+the same footprints and pins (the script checks all 212 masters on every run), so a swap needs no placement or
+routing change, only a new GDS. The specification's mix binds the result: SLVT at most 32% and RVT at least 35%
+of the standard cells. Moving cells from RVT to the SRAM flavour lowers the RVT share, so the RVT floor is the limit
+that stops recovery on this block.
+
+Swaps are ranked by leakage saved at TT per ps of delay added at SS, and applied in batches with an incremental
+check of setup at SS, hold at FF, slew and load on the extracted parasitics. A batch that breaks a limit is undone
+in part or in whole. Clock-tree cells and registers are kept as built. The port budgets count from the registers'
+clock arrivals, and the lighter clock pins of SRAM-flavour registers moved that reference in a trial, which cost
+2 ps of setup at sign-off that the script did not see.
+
+Setup guard band
+----------------
+
+The script times setup in one session with both corners loaded, where sign-off times each corner alone. Their
+register-to-register slacks agreed within 0.7 ps on run r5, but port paths differ by a constant offset, because the
+register nearest the mean arrival that the port budgets count from can differ between the two sessions. The guard
+band is therefore 4 ps, twice the largest shortfall seen, plus that offset as the script measures it on each run.
+Where the base has less slack than the guard band, recovery keeps at least the base's own setup slack. Hold gets
+1 ps, since swaps slow only data paths and cannot make hold worse.
 
 Verification
 ============

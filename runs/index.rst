@@ -62,3 +62,30 @@ extracted parasitics.
      - 0
      - 0
      - 6,475 um2
+   * - r4 repair
+     - 53721cd (stage), r4's database
+     - routed repair of r4, sign-off timing only
+     - +9.9 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0 (router)
+     - r4 and 37 buffers
+   * - r6
+     - ae99773
+     - GDS, SIGNOFF PASS
+     - +0.6 ps
+     - 0
+     - +1.1 ps
+     - 0
+     - 0
+     - 6,378 um2
+   * - r6 recovered
+     - ae99773
+     - Vt swap of r6, SIGNOFF PASS
+     - +7.8 ps
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - 6,378 um2
