@@ -105,6 +105,26 @@ Standard-cell leakage fell from 32.4 to 12.0 uW at TT (63%) and from 240.0 to 99
 of 35% binds: the recovery stopped at 36.3% RVT with cells still able to move. The SRAM macros' 773 uW comes from
 their typical-only views and is the same at every corner, so it is an estimate.
 
+Hand-off views
+--------------
+
+``make views VIEWS_VARIANT=recovered`` wrote the views, and ``scripts/check_views.py`` passed on them. Every LEF
+pin lies on its planned edge, layer and place in the order, and every Liberty port arc meets its budget at both
+corners (the lines without a verdict give the least room left)::
+
+    check_views: ok    lef_ports: 697 signal pins for 697 ports, 0 missing [], 0 not ports [], 0 of another direction []
+    check_views: ok    lef_north_pins: 570 pins on M5 and M7, 0 misplaced []
+    check_views: ok    lef_west_pins: 127 pins on M4 and M6, 0 misplaced []
+    check_views: ok    lib_budgets/slow: 666 port arcs, 0 misses []
+    check_views:        slow output setup: 39.6 ps left at hop_data[44]
+    check_views: ok    lib_budgets/fast: 666 port arcs, 0 misses []
+    check_views:        fast input hold: 33.7 ps left at scan_in[6]
+    check_views: ok    lib_fast_corner: 156 clock-to-output delays and latencies, fast over slow 0.47 to 0.64, 0 not faster [], 0.63 V slow and 0.77 V fast
+    check_views: all passed
+
+The LEF and both Liberty files were committed in ``views/``, and the ``rebuilt`` check of the recovered
+configuration passed against the rebuild of ``make signoff``.
+
 Figures against r5
 ------------------
 
