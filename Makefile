@@ -118,7 +118,8 @@ RECOVER_CONFIG := signoff/mistley_tme_recovered.toml
 SIGNOFF_ARGS ?=
 
 signoff: final recover
-	@status=0; \
+	@mkdir -p build/signoff; \
+	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(RECOVER_VARIANT) VIEWS_CONFIG=$(RECOVER_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory vt-mix-reports || status=1; \
