@@ -89,3 +89,12 @@ extracted parasitics.
      - 0
      - 0
      - 6,378 um2
+   * - t7 (trial)
+     - ae99773 with two settings changed
+     - GDS, sign-off timing only
+     - +23.9 ps
+     - 0
+     - +2.0 ps
+     - 0
+     - 0
+     - 13,812 um2 with macros

@@ -68,6 +68,9 @@ Open:
   clock branch is driven by a BUFx4 and came out 11 ps slower at FF than estimated. The own clock report fails
   on it, so `make signoff` ends with FAIL on the base's own checks although both sign-off runs pass. The recovered
   database keeps at least 22.9 ps at every SRAM input.
+- Trial t7 (`runs/t7.rst`) tried the two fixes that these point to, a BUFx16f at each SRAM tap and a 15 ps setup
+  margin in repair. Sign-off timing read setup +23.9 ps and hold +2.0 ps, and every SRAM input kept 23.9 ps of
+  hold, but one SRAM lead left its band at FF by 1.2 ps. The two settings are not in the flow.
 - The clock pin slew at TT rose to 51.9 ps of the 60 ps limit with the larger sink clusters of the new tree.
 - The GDS holds empty fakeram cells, because the kit has no layout for them.
 
