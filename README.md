@@ -29,6 +29,20 @@ SRAMs rest on the fakeram models' typical-only views with a 10% derate, and thei
 figures, so SRAM timing, power, leakage and IR drop are estimates. The run records in `runs/` give the history
 from the first placement (p2) to r6, and `runs/r6.rst` compares r6 with r5.
 
+## Release 1.0
+
+Release 1.0 is commit 124b9cc. Later commits change only `README.md` and `runs/`.
+- `signoff run --release` on the r6 databases gave SIGNOFF PASS for both configurations. That is 29 checks
+  passed on the base and 31 on the recovered database, with `record` passing on all 16 figures.
+- `make signoff THREADS=8` was then run from a clean checkout with an empty build folder and an empty environment.
+  It started at commit 9efd794 and built both databases, the views and the own checks in 73 minutes. Its sign-off
+  runs did not start, because `build/signoff` did not exist yet. Commit 124b9cc fixes that. `make signoff` in the
+  same checkout then reused every built stage, since their digests were unchanged, and ran the rest.
+- Both configurations ended SIGNOFF PASS, with `record` passing on all 16 figures against r6 and `rebuilt` holding
+  the committed views equal to the rebuild. The global-route summary was identical to r6's.
+- The own checks passed on the recovered database. On the base they failed in one item, the SRAM input hold aim
+  (`u_ctu_sram1`, 15.2 ps against 17 ps, listed under Open), so `make signoff` exits with FAIL.
+
 ## Hand-off
 
 `make views VIEWS_VARIANT=recovered` writes the GDS, LEF, Liberty at SS and at FF (each in a session with only its
