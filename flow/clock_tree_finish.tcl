@@ -97,22 +97,28 @@ puts "clock_tree_finish: [llength $taps] taps on the clk tree"
 # at SS (about 35 ps at FF), each SRAM meets that on every input without a buffer chain, and its read paths keep
 # their setup room. Each SRAM gets a branch of two buffers: one at the tap, so that the tap's other sinks see one
 # buffer input and no long wire, and one beside the SRAM's clock pin, so that the pin sees a sharp edge. The tap
-# is the latest one that still arrives early enough, and delay buffers beside the SRAM make up the rest.
-# The lead is aimed 6 ps above the plan's 60 and held to 60 to 76 ps, because extraction read the leads of r4 and r5
-# from 13 ps shorter to 9 ps longer than the calibrated estimate, and a short lead costs hold at every input. Branches
-# over 100 um came out up to 22 ps shorter, because their wires are not double spaced as the tree's are.
+# buffer is a BUFx16f, so that a long branch wire depends little on the wire estimate. Delay buffers beside the SRAM
+# make up the rest of the lead.
+# The lead is aimed 6 ps above the plan's 60 and held to 60 to 76 ps at SS, because extraction read the leads of r4
+# and r5 from 13 ps shorter to 9 ps longer than the calibrated estimate, and a short lead costs hold at every input.
+# The lead at FF is held to 50 ps, 5 ps inside the band of 35 +- 20: the registers around the field SRAMs come late
+# at FF, so their FF lead is up to 0.86 of the SS lead (r6), and t7's u_field_sram0 read 56.2 ps at FF after
+# extraction against 55.5 on the estimate. Where the two bounds leave no room, the FF bound wins and the SS lead is
+# kept as long as it can be, since hold at SRAM inputs binds at FF.
 set lead 66.0
 set lead_floor 60.0
 set lead_ceiling 76.0
+set lead_fast_ceiling 50.0
+set tap_master [$db findMaster BUFx16f_ASAP7_75t_R]
 set branch_master [$db findMaster BUFx4_ASAP7_75t_R]
 set delay_cell BUFx2_ASAP7_75t_R
 set delay_master [$db findMaster $delay_cell]
 set registers [dict get [::clock_arrival_ps::register_pins] clk]
 
-# Measure an SRAM clock pin's arrival at SS after an edit of its branch
-proc sram_arrival {pin} {
+# Measure an SRAM clock pin's arrival at SS and at FF after an edit of its branch
+proc sram_arrivals {pin} {
     estimate_parasitics -placement
-    return [::clock_arrival_ps::at_pin $pin clk slow]
+    return [list [::clock_arrival_ps::at_pin $pin clk slow] [::clock_arrival_ps::at_pin $pin clk fast]]
 }
 
 # Move a buffer's input to another net
@@ -133,6 +139,16 @@ proc add_cell {master name x y} {
     return $inst
 }
 
+# Take a branch's delay buffers out, so that the SRAM's buffer hangs on the tap buffer again
+proc clear_padding {tap drive delays} {
+    move_input $drive [[$tap findITerm Y] getNet]
+    foreach delay $delays {
+        set net [[$delay findITerm Y] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+    }
+}
+
 set index 0
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name
@@ -141,7 +157,8 @@ foreach entry $::sram_clock_pins {
     set timing_pin [::clock_arrival_ps::sta_pin $sram_pin]
     set neighbours [::clock_arrival_ps::macro_neighbours $inst_name $registers]
     set around [lindex [::clock_arrival_ps::summary $neighbours clk slow] 2]
-    if {$around eq ""} {
+    set around_fast [lindex [::clock_arrival_ps::summary $neighbours clk fast] 2]
+    if {$around eq "" || $around_fast eq ""} {
         error "clock_tree_finish: no clk registers found around $inst_name"
     }
     set target [expr {$around - $lead}]
@@ -155,7 +172,7 @@ foreach entry $::sram_clock_pins {
     set drive_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - $dbu)}]
     set drive [add_cell $branch_master sram_clock_drive_$index $drive_x $drive_y]
     $sram_pin connect [[$drive findITerm Y] getNet]
-    set tap [add_cell $branch_master sram_clock_tap_$index $drive_x $drive_y]
+    set tap [add_cell $tap_master sram_clock_tap_$index $drive_x $drive_y]
     [$drive findITerm A] connect [[$tap findITerm Y] getNet]
 
     # Rank the taps by a pessimistic arrival at the SRAM: tap arrival, two buffers and the wire between them
@@ -178,24 +195,46 @@ foreach entry $::sram_clock_pins {
         }
     }
 
-    # Try taps from the latest estimate down, until one is not late
-    # Failing that, the least late one is kept.
+    # Try taps from the latest estimate down. On each, pad the branch with delay buffers beside the SRAM's buffer
+    # until both leads are under their ceilings; the first whose SS lead is then at least the floor is kept.
+    # Failing that, of the tries whose leads are under both ceilings the one with the longest SS lead is kept, and
+    # with none such, the one with the shortest FF lead.
     set best {}
     set tries 0
     foreach candidate [lsort -real -decreasing -index 0 $ranked] {
         lassign $candidate estimate net x y
         move_input $tap $net
         $tap setLocation $x $y
-        set arrival [sram_arrival $timing_pin]
-        if {$arrival eq ""} {
+        lassign [sram_arrivals $timing_pin] arrival arrival_fast
+        if {$arrival eq "" || $arrival_fast eq ""} {
             continue
         }
-        if {![llength $best] || $arrival < [lindex $best 1]} {
-            set best [list $net $arrival $x $y]
+        set delays {}
+        while {($around - $arrival > $lead_ceiling || $around_fast - $arrival_fast > $lead_fast_ceiling)
+                && [llength $delays] < 8} {
+            set padding [llength $delays]
+            set delay [add_cell $delay_master sram_clock_delay_${index}_$padding \
+                [expr {$drive_x + $side * ($padding + 2) * $dbu}] $drive_y]
+            [$delay findITerm A] connect [[$drive findITerm A] getNet]
+            move_input $drive [[$delay findITerm Y] getNet]
+            lappend delays $delay
+            lassign [sram_arrivals $timing_pin] arrival arrival_fast
         }
-        if {$arrival <= $around - $lead_floor} {
-            set best [list $net $arrival $x $y]
+        set lead_slow [expr {$around - $arrival}]
+        set lead_fast [expr {$around_fast - $arrival_fast}]
+        puts [format "clock_tree_finish: %s tried %s with %d delay buffers, lead %.1f ps at SS, %.1f ps at FF" \
+            $inst_name [$net getName] [llength $delays] $lead_slow $lead_fast]
+        clear_padding $tap $drive $delays
+        set under [expr {$lead_slow <= $lead_ceiling && $lead_fast <= $lead_fast_ceiling}]
+        set result [list $net $x $y [llength $delays] $lead_slow $lead_fast $under]
+        if {$under && $lead_slow >= $lead_floor} {
+            set best $result
             break
+        }
+        if {![llength $best]
+                || ($under && (![lindex $best 6] || $lead_slow > [lindex $best 4]))
+                || (!$under && ![lindex $best 6] && $lead_fast < [lindex $best 5])} {
+            set best $result
         }
         if {[incr tries] >= 8} {
             break
@@ -204,23 +243,18 @@ foreach entry $::sram_clock_pins {
     if {![llength $best]} {
         error "clock_tree_finish: no tap reaches $inst_name"
     }
-    lassign $best net arrival x y
+
+    # Build the kept branch again
+    lassign $best net x y padding
     move_input $tap $net
     $tap setLocation $x $y
-    set arrival [sram_arrival $timing_pin]
-
-    # Pad the branch with delay buffers beside the SRAM's buffer
-    set padding 0
-    while {$around - $arrival > $lead_ceiling && $padding < 8} {
-        set delay [add_cell $delay_master sram_clock_delay_${index}_$padding \
-            [expr {$drive_x + $side * ($padding + 2) * $dbu}] $drive_y]
+    for {set count 0} {$count < $padding} {incr count} {
+        set delay [add_cell $delay_master sram_clock_delay_${index}_$count \
+            [expr {$drive_x + $side * ($count + 2) * $dbu}] $drive_y]
         [$delay findITerm A] connect [[$drive findITerm A] getNet]
         move_input $drive [[$delay findITerm Y] getNet]
-        set arrival [sram_arrival $timing_pin]
-        incr padding
     }
-    set around_fast [lindex [::clock_arrival_ps::summary $neighbours clk fast] 2]
-    set arrival_fast [::clock_arrival_ps::at_pin $timing_pin clk fast]
+    lassign [sram_arrivals $timing_pin] arrival arrival_fast
     puts [format "clock_tree_finish: %s on %s with %d delay buffers, arrival %.1f ps, registers around it %.1f ps, lead %.1f ps at SS, %.1f ps at FF" \
         $inst_name [$net getName] $padding $arrival $around [expr {$around - $arrival}] [expr {$around_fast - $arrival_fast}]]
     incr index

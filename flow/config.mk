@@ -56,7 +56,10 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Repair at placement, after the tree and on the routed database leaves 15 ps of setup: with the clock wires on
+# their fitted estimate, extraction no longer reads setup better than the tree's estimate (r6 closed at +0.6 ps), and
+# t7 with this margin closed at +23.9 ps for 15 um2 of cells.
+export SETUP_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 0
 
 # Slew and load margins of every repair_design run: placement, global route and the routed repair
