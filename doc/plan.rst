@@ -242,6 +242,14 @@ SS. That meets the 50 ps input hold of the SRAM views on all 952 SRAM inputs wit
 head start shrinks to about 35 ps at FF, which still meets hold by about 15 ps, and the read paths keep their setup
 room.
 
+Each SRAM's branch starts with a BUFx16f at its tap, so that a long branch wire depends little on the wire
+estimate, and ends with a BUFx4 beside the clock pin, with BUFx2 delay buffers between them to trim the lead. On
+the tree's estimate the lead is held to 60 to 76 ps at SS and to at most 50 ps at FF. The registers around the
+field SRAMs come late at FF, so their FF lead is up to 0.86 of their SS lead; where the two bounds leave no room,
+the FF bound wins, since hold at the SRAM inputs binds at FF. Timing repair after the tree keeps 37 ps of hold on
+the SRAM inputs and 15 ps of setup everywhere, because the fitted clock-wire estimate leaves no pessimism for
+extraction to give back.
+
 Resets
 ======
 

@@ -272,6 +272,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Write the repaired database before extraction
+# Extraction rewrites the wires that it reads: on r7 the router's own check found 31,909 markers on a routed
+# database after extract_parasitics and 6 before, and sign-off failed routing and DRC on a database written after
+# it. The database is therefore written first, and only put in place of 5_route.odb once it has been judged.
+set routed_db [file join $::env(RESULTS_DIR) 5_4_repair_routed.odb]
+write_db $routed_db
+
 # Judge the repaired database on fresh parasitics
 extract 5_4_repair_after.spef
 set after [measure]
@@ -283,8 +290,8 @@ report_checks -path_delay min -scenes fast -group_path_count 5 >> $report
 puts "routed_repair: $added cells added, $resized resized, $removed removed, [llength $touched] nets changed,\
     $rerouted nets rerouted, $violations router violations"
 if {[misses $after] > 0 || $violations > 0} {
-    write_db [file join $::env(RESULTS_DIR) 5_4_repair_failed.odb]
+    file rename -force $routed_db [file join $::env(RESULTS_DIR) 5_4_repair_failed.odb]
     error "routed_repair: misses or router violations remain after repair, see 5_4_repair_failed.odb"
 }
-write_db [file join $::env(RESULTS_DIR) 5_route.odb]
+file rename -force $routed_db [file join $::env(RESULTS_DIR) 5_route.odb]
 puts "routed_repair: repaired database written to 5_route.odb"
