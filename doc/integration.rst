@@ -125,20 +125,20 @@ footprints, and the clock trees and registers keep the flavours they were built 
      - Cells
      - Share
    * - SLVT
-     - 876
-     - 2.07%
+     - 839
+     - 1.97%
    * - LVT
-     - 680
-     - 1.61%
+     - 1,245
+     - 2.93%
    * - RVT
-     - 15,358
-     - 36.32%
+     - 16,603
+     - 39.07%
    * - SRAM (highest Vt)
-     - 25,370
-     - 60.00%
+     - 23,809
+     - 56.03%
 
-Leakage of the standard cells is 12.0 uW at TT and 99.9 uW at SS (32.4 and 240.0 uW before recovery). The six
-SRAM macros add 773 uW by their typical-only views, which give no other corner. These figures are from run r6.
+Leakage of the standard cells is 12.3 uW at TT and 104.3 uW at SS (33.0 and 243.9 uW before recovery). The six
+SRAM macros add 773 uW by their typical-only views, which give no other corner. These figures are from run r7.
 The GDS holds the cells of all four flavours, so your own stream-out and checks must read the kit's SRAM-flavour
 library as well.
 

@@ -98,3 +98,21 @@ extracted parasitics.
      - 0
      - 0
      - 13,812 um2 with macros
+   * - r7
+     - 446f7e7 to detailed route, b76dbbe from the repair stage
+     - GDS, SIGNOFF PASS
+     - +16.0 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0
+     - 6,396 um2
+   * - r7 recovered
+     - b76dbbe
+     - Vt swap of r7, SIGNOFF PASS
+     - +13.9 ps
+     - 0
+     - +12.3 ps
+     - 0
+     - 0
+     - 6,396 um2

@@ -211,3 +211,9 @@ Not done
 The fill, final report and GDS of the repaired r4 were not run, and neither were the other sign-off checks, since
 r4 is an older RTL. The next base run (r6) has the new margins and the stage, and its record gives what the stage
 did there.
+
+Run r7 later showed that the stage, as committed then, wrote its database after extracting it, and that extraction
+rewrites the wires that it reads: sign-off's routing and DRC checks failed on r7's repaired database, although the
+router had reported no violation. The repaired r4 database of this record was written the same way, so its wires
+were never fit for sign-off either; only its timing was judged here. The stage now writes the database before
+extraction (run record r7).

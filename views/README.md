@@ -2,7 +2,7 @@
 
 These files are generated, not edited. `make views VIEWS_VARIANT=recovered` writes them with
 `scripts/write_views.tcl` from the leakage-recovered database, and `make signoff` writes them again and has the
-sign-off hold each one equal to the committed copy. The ones here come from run r7 (commit 446f7e7):
+sign-off hold each one equal to the committed copy. The ones here come from run r7 (commit b76dbbe):
 
 | file | view |
 |---|---|
