@@ -1,29 +1,29 @@
 name,figure,value
 mistley_tme,bench_cycles_per_hop,145.78
 mistley_tme,bench_turnaround_cycles,9
-mistley_tme,cell_area_um2,6377.85
+mistley_tme,cell_area_um2,6395.53
 mistley_tme,core_area_um2,25231.6
 mistley_tme,die_area_um2,25964.1
 mistley_tme,excepted_endpoints,0
 mistley_tme,exceptions,2
-mistley_tme,hold_slack_ns,0.001087
+mistley_tme,hold_slack_ns,0.009625
 mistley_tme,period_ns,0.941
-mistley_tme,power_mw,69.4606
-mistley_tme,setup_slack_ns,0.000582
+mistley_tme,power_mw,69.5109
+mistley_tme,setup_slack_ns,0.015983
 mistley_tme,synth_cells,38962
 mistley_tme,timed_endpoints,27132
-mistley_tme,wire_length_um,292606
+mistley_tme,wire_length_um,292682
 mistley_tme_recovered,bench_cycles_per_hop,145.78
 mistley_tme_recovered,bench_turnaround_cycles,9
-mistley_tme_recovered,cell_area_um2,6377.85
+mistley_tme_recovered,cell_area_um2,6395.53
 mistley_tme_recovered,core_area_um2,25231.6
 mistley_tme_recovered,die_area_um2,25964.1
 mistley_tme_recovered,excepted_endpoints,0
 mistley_tme_recovered,exceptions,2
-mistley_tme_recovered,hold_slack_ns,0.008299
+mistley_tme_recovered,hold_slack_ns,0.012284
 mistley_tme_recovered,period_ns,0.941
-mistley_tme_recovered,power_mw,68.8764
-mistley_tme_recovered,setup_slack_ns,0.007774
+mistley_tme_recovered,power_mw,68.9507
+mistley_tme_recovered,setup_slack_ns,0.013911
 mistley_tme_recovered,synth_cells,38962
 mistley_tme_recovered,timed_endpoints,27132
-mistley_tme_recovered,wire_length_um,292606
+mistley_tme_recovered,wire_length_um,292682
