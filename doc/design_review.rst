@@ -3,9 +3,9 @@ Mistley-TME design review
 =========================
 
 The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and
-the plan alone, by reading and arithmetic. A second review of the plan added five cases. Each row below gives you a
-case that the plan failed, or a doubt that was settled, with the fix now in the block plan and the interface
-specification and the test or run that covers it.
+the plan alone, by reading and arithmetic. A second review of the plan added five cases, and a review of change 1
+added four. Each row below gives you a case that the plan failed, or a doubt that was settled, with the fix now in
+the block plan and the interface specification and the test or run that covers it.
 
 Bench runs are named as the testbench names them (``+test=NAME``). Flow checks name the run that shows
 them, as listed in the run records.
@@ -221,3 +221,54 @@ Second review of the plan
      - Blocks are numbered in raster order inside a CTU, beat k carries row k mod 16 of block k div 16 with pixel
        0 in bits 7 to 0, and one block index serves field entries, requests and results.
      - Every bench run against the model, ``workload`` and ``stalls`` in particular
+
+Review of change 1
+==================
+
+Change 1 (``STATUS.start_ignored``, an ECO on the recovered database) was reviewed by one reviewer who had no
+part in it, working from the requirements, the block plan and the interface specification's sections Registers,
+Picture start and Resets, by reading and arithmetic. The review found the rest of the change sound, including the
+start event in the cycle in which ``STATUS.busy`` falls, each reset alone, the timing of the new paths, the load
+on tapped nets, the area and the Vt mix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The recovered database has no spare cells. Spare cells inserted after global placement move their
+       neighbours, and the tree, routing, repair and Vt swaps run again. The frozen check would then compare eco1
+       with a database that was never released, and the released one could no longer be rebuilt.
+     - high
+     - The change is an ECO on the released recovered database, with its new cells in free sites and every
+       existing cell locked. Spare cells wait for a later re-implementation of the base.
+     - Frozen check of the eco1 sign-off in run e1 (ports, pins, pin order, outline, placement, clock tree, held
+       layers), against the recovered database that ``make`` rebuilds from the released RTL and scripts
+   * - E2
+     - The start event is high for one ``clk`` cycle, which ends at a ``clk`` edge with no ``axi_clk`` edge, and
+       the registers nearest the tapped nets sit in the AXI column. A new register chosen by distance alone can
+       land on an ``axi_clk`` leaf and never set.
+     - high
+     - The register's clock pin joins a ``clk`` leaf net, chosen by the driving clock net and then by distance.
+     - ``start_ignored`` on the eco1 netlist (the gate-level testbench of the eco1 sign-off, run e1), and the
+       equivalence check of run e1, which compares the clock of every register
+   * - E3
+     - Gate and net names differ between two syntheses, so comparing synthesized cones matches only at registers
+       and ports, and the patch for ``s_axi_rdata[3]`` would be its whole nine-way address selection. The base
+       netlist may also hold no start-event net, because synthesis can fold it into the accepted-start logic.
+     - high
+     - The patch is a small netlist written on named nets of the routed base, and the ECO script checks that every
+       tapped net exists before it changes anything.
+     - Equivalence of eco1 with the synthesized ECO revision (run e1), and the ECO script stopping on
+       ``tests/eco1_bad_patch.v``, which names a missing net
+   * - E4
+     - The kit has no MUX2, and its scan flop has only a QN output. A cell list that names a MUX2 or a Q pin finds
+       no master or pin.
+     - low
+     - The patch uses the kit's NAND2, NOR2, AOI21, OAI21, inverters and buffers, and the scan flop's QN.
+     - Run record e1, which lists the cells that the ECO added

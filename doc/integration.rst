@@ -183,3 +183,36 @@ The views leave out the following, which you must cover at the top:
 
 No port arc passes through an SRAM, so the SRAMs' typical-only views affect only paths inside the block. Every
 figure that rests on them (SRAM path timing with its 10% derate, SRAM power and the IR analysis) is an estimate.
+
+Change 1
+========
+
+Change 1 adds one status bit, ``STATUS[3]`` (``start_ignored``). It reads 1 when the last start event was ignored
+because a picture was in progress, so that software can tell a lost start from a slow picture. The interface
+specification, sections Picture start and Resets, gives every case. Release 1.1 reads 0 in that bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 8 8 58
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] busy, [1] core_reset, [2] param_error, [3] start_ignored (from change 1 on)
+
+The change is made as an ECO on the recovered database, and the resulting eco1 database becomes the hand-off. For
+the top it means the following:
+
+- One more ``STATUS`` bit. The bit belongs to the core domain, so a core reset clears it and an AXI reset alone
+  leaves it.
+- No change to the ports, the port timing, the pins or the outline.
+- Every view of section Views is written again from the eco1 database. The GDS, netlist and SPEF hold the new
+  cells, so you must take all the views together.
+- The Vt mix and leakage figures of section Threshold flavours and leakage are those of run r7's recovered
+  database. The run record of run e1 gives eco1's.

@@ -379,7 +379,7 @@ The slave has a 12-bit byte address and 32-bit data. Addresses are word aligned 
      - RO
      - 0
      - [0] busy (picture in progress), [1] core_reset (core domain in reset), [2] param_error (the last start
-       was rejected)
+       was rejected), [3] start_ignored (the last start event was ignored, from change 1 on)
    * - 0x00C
      - ``TARGET_DIST``
      - RW
@@ -426,6 +426,8 @@ one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` are low
 pending, and ``s_axi_arready`` is low while read data is pending. The write address and the write data may
 arrive in either order or together, and the slave answers with one write response once it has both.
 
+``STATUS.start_ignored`` exists from change 1 on. Release 1.1 reads 0 in ``STATUS[3]``.
+
 ``STATUS``, ``TURNAROUND_MAX`` and the counters belong to the core domain and are read as levels. The parameter
 registers belong to the AXI domain. A write to a parameter register during a picture changes nothing in that
 picture, because the engine works from copies taken at the start.
@@ -447,6 +449,36 @@ start before programming does nothing but set the error.
 A start event while a picture is in progress is ignored. It neither queues a picture nor changes
 ``STATUS.param_error``, so you must wait for ``STATUS.busy`` to fall before the next start.
 
+From change 1 on, ``STATUS.start_ignored`` records whether the last start event was ignored, so that you can tell
+a lost start from a slow picture. Every start event sets or clears it at the ``clk`` edge at which the start is
+decided:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Start event
+     - Picture
+     - ``STATUS.param_error``
+     - ``STATUS.start_ignored``
+   * - During a picture (ignored)
+     - Goes on
+     - Unchanged
+     - 1
+   * - Accepted
+     - Starts
+     - 0
+     - 0
+   * - Rejected
+     - None starts
+     - 1
+     - 0
+
+The bit keeps its value through the end of a picture and until the next start event that is not ignored. A start
+event in the ``clk`` cycle at whose end ``STATUS.busy`` falls is ignored as in release 1.1, because the picture is
+still in progress at that edge. ``STATUS.busy`` falls and ``STATUS.start_ignored`` is set at the same edge, and you
+must write ``CONTROL.start`` again.
+
 Resets
 ======
 
@@ -466,11 +498,12 @@ Core reset alone
 
 While ``rst_n`` holds the core domain in reset, the engine stops. The blocks in flight, the loaded CTUs, the field
 entries, the queued results and the window requests and rows still on their way are dropped, and the picture in
-progress ends (``STATUS.busy`` = 0). ``STATUS.param_error``, ``TURNAROUND_MAX`` and the counters clear. The AXI
-slave still answers, and ``STATUS.core_reset`` reads 1 until the core leaves reset. The parameter registers keep
-their values, so you can start the next picture as soon as ``STATUS.core_reset`` reads 0. The fetch unit, the CTU
-and field sources and mode decision are reset with ``rst_n``, so no stale window row or stream beat arrives after
-a core reset.
+progress ends (``STATUS.busy`` = 0). ``STATUS.param_error``, ``STATUS.start_ignored``, ``TURNAROUND_MAX`` and the
+counters clear. The AXI slave still answers, and ``STATUS.core_reset`` reads 1 until the core leaves reset. A read
+of ``STATUS`` in the first ``axi_clk`` cycle after the core reset ends returns ``start_ignored`` = 0, whatever it
+was before the reset. The parameter registers keep their values, so you can start the next picture as soon as
+``STATUS.core_reset`` reads 0. The fetch unit, the CTU and field sources and mode decision are reset with
+``rst_n``, so no stale window row or stream beat arrives after a core reset.
 
 AXI reset alone
 ---------------
@@ -478,7 +511,9 @@ AXI reset alone
 While ``axi_rst_n`` holds the AXI domain in reset, the AXI registers clear (the parameters and the start toggle),
 and a write or read in progress is dropped without a response. The picture in progress is never changed by an AXI
 reset, because the engine works from its own copies. Its results keep flowing, and ``STATUS`` and the counters
-read their current values after the reset.
+read their current values after the reset. ``STATUS.start_ignored`` belongs to the core domain and is left as it
+is, so a read in the first ``axi_clk`` cycle after the AXI reset ends returns the value that it had before the
+reset.
 
 Start command across a reset
 ----------------------------
@@ -488,7 +523,8 @@ start toggle and no start event is raised. A reset of one domain alone therefore
 the number of starts before it was, odd or even. A start whose toggle reaches the core while the core is in reset,
 or within 2 ``clk`` cycles after the core's reset ends, is dropped without an error, so read ``STATUS.core_reset``
 as 0 before you start a picture after a core reset. A start written in the first ``axi_clk`` cycle after an AXI
-reset ends is taken.
+reset ends is taken. A start that is dropped in this way raises no start event, so it leaves
+``STATUS.start_ignored`` as the reset left it.
 
 Shared resources and order
 ==========================
@@ -520,7 +556,7 @@ Two AXI accesses to one register
    write takes effect afterwards. The write address and the write data may arrive in either order.
 
 Start while busy
-   Ignored, as in Picture start.
+   Ignored, as in Picture start, and from change 1 on recorded in ``STATUS.start_ignored``.
 
 Start with bad parameters
    Rejected, with ``STATUS.param_error`` set.

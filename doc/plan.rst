@@ -572,3 +572,105 @@ no traffic and that no picture starts. The last picture of the run is then check
 with ``START_ROW`` rewritten in the write that follows its start. The testbench's fetch unit drops a request taken
 at the edge after the reset pin is sampled low, as the interface specification requires of the sink. A one-cycle
 AXI reset is not applied by any run.
+
+Change 1: STATUS.start_ignored
+==============================
+
+A start event that arrives while a picture is in progress is ignored and leaves no trace. Software that writes
+``CONTROL.start`` before ``STATUS.busy`` has fallen therefore loses that picture and cannot tell a lost start from a
+slow one. Change 1 adds ``STATUS[3]``, ``start_ignored``, a core-domain level that an ignored start event sets and
+that the next start event that is not ignored clears, whether it is accepted or rejected. A core reset clears it,
+and an AXI reset alone leaves it. The interface specification, sections Picture start and Resets, gives every case.
+No hop result, port, port timing or other register changes.
+
+In the RTL the start event is the difference between the start toggle and the core's copy of it, while both
+domains are out of reset and settled. At each start event the new register takes ``picture_active``. A start event
+in the cycle in which ``STATUS.busy`` falls therefore sees the picture still in progress and is ignored, as it was
+before the change.
+
+ECO on the released database
+----------------------------
+
+Release 1.1 hands off the leakage-recovered database, and the change is made on that database itself. Every cell
+of it keeps its place and flavour, and every wire outside the change is held. The database has no spare cells.
+Spare cells inserted after global placement would move their neighbours and make the tree, routing, repair and
+recovery run again, which gives a new base that was never released. Spare cells are left to a later
+re-implementation of the base, and a metal-only change can only follow that.
+
+The databases form the chain base, recovered, eco1, and eco1 becomes the hand-off. The flow variant is ``eco1``.
+``make eco1`` runs the ECO script ``eco/eco1.tcl`` on the recovered database with its parasitics, and the eco1
+database, its GDS and its views are written from the result.
+
+RTL revisions
+-------------
+
+The released RTL and testbench stay as they are, so that ``make`` still rebuilds the base and recovered databases
+exactly. The change is kept in two patches, ``eco/rtl.patch`` for the RTL and ``eco/tb.patch`` for the testbench,
+which ``make eco1-sources`` applies to copies in ``build/eco1``. That copy is the ECO revision, and the eco1
+sign-off configuration's design file lists it. Three modules change. ``mtme_picture_control`` holds the new
+register on ``clk``, ``mtme_axi_regs`` returns it in the ``STATUS`` read, and the top ``mistley_tme`` carries one
+wire between them. Each revision's testbench checks that revision against its own specification. The released
+testbench has 11 runs, and the ECO revision's has 12.
+
+Patch
+-----
+
+Synthesis renames gates and nets, so a comparison of two synthesized netlists matches only at registers and ports.
+The patch for ``s_axi_rdata[3]`` would then be its whole nine-way address selection. The base netlist may also
+hold no start-event net, because synthesis can fold it into the accepted-start logic. The patch is therefore a
+small gate netlist written by hand, ``eco/eco1_patch.v``, on named nets of the routed database, such as the start
+toggle and its core copy, the picture-active register, the registered resets and the read-address decode.
+
+The patch uses the kit's NAND2, NOR2, AOI21, OAI21, inverters and buffers, because the kit has no MUX2. It takes
+the register's output from the scan flop's QN, the flop's only output. Before it changes anything, the ECO script
+checks that every tapped net exists in the routed database, and it stops with an error if one does not. A tapped
+net with little slack is loaded through a new buffer.
+
+New register
+------------
+
+``start_ignored`` is one scan register of the kit's scan flop, with its synchronous reset in its D logic. Its
+clock pin joins a ``clk`` leaf net of the built tree, chosen first by the clock net that drives it and then by
+distance. Distance alone is not enough. The registers nearest the tapped nets sit in the AXI column, and a register
+on ``axi_clk`` never samples the start event, which is high for one ``clk`` cycle and ends at a ``clk`` edge with
+no ``axi_clk`` edge.
+
+The register is stitched into the nearest scan chain between two neighbouring ``clk`` registers. That chain grows
+by one register and needs no lockup latch, and the chains stay within 5% of their mean length.
+
+Placement, routing and repair
+-----------------------------
+
+Every existing cell is locked. The new cells go into free sites next to the logic that they join, by incremental
+legalization. Only the changed nets are routed and every other wire is held, with the aim of leaving M5 to M7 and
+their vias unchanged.
+
+Setup at SS and hold at FF are repaired with new cells only, so no existing cell is resized, moved or swapped to
+another flavour. Hold is met with a delay buffer where needed, and each new cell takes the flavour that its slack
+allows. The register's output to the AXI read selection crosses from ``clk`` to ``axi_clk`` and is timed as one
+``clk`` cycle, like every other crossing (section Clocks).
+
+Sign-off
+--------
+
+eco1 is signed off with its own configuration, ``signoff/mistley_tme_eco1.toml``, which includes the locked limits
+of the specification, the same as the base's. Its ``[frozen]`` table starts at the recovered database that
+``make`` rebuilds from the released RTL and scripts. It keeps the ports, pins, pin order, outline, placement (no
+existing cell moved or removed), the clock tree with the new register listed as its exception, and the held metal
+layers. Equivalence compares eco1 with the synthesized ECO revision, and the RTL check with the ECO revision's
+Verilog. Setup at SS, hold at FF, slew, capacitance, IR drop, DRC, LVS and the Vt mix are checked as for the
+recovered database. The run record of run e1 gives the cells that the ECO added, their area, the nets that it
+rerouted, the slack of the new paths and the Vt mix of eco1.
+
+Tests
+-----
+
+The ECO revision's testbench adds the run ``start_ignored`` (``+test=start_ignored +seed=11``). It checks that a
+start during a picture sets the bit and that the bit stays set through the end of the picture, that an accepted
+start and a rejected start each clear it, that a core reset alone clears it in mid-traffic and an AXI reset alone
+leaves it, that a read in the first cycle after each reset returns the stated value, and that a start event in the
+cycle in which ``STATUS.busy`` falls is ignored and sets the bit.
+
+The eco1 netlist must pass the gate-level testbench, the scan shift simulation with the lengthened chain and the
+four-state reset simulation. The ECO script is run once on ``tests/eco1_bad_patch.v``, a patch that names a net
+missing from the database, and must stop with an error before it changes anything.
