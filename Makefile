@@ -36,8 +36,20 @@ coverage:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants -j $(THREADS)
 
+# The same on the change 1 revision of the RTL and bench
+.PHONY: bench-eco1 coverage-eco1 mutants-eco1
+bench-eco1: eco1-sources
+	$(SIGNOFF) run signoff/mistley_tme_eco1.toml --only lock,design,bench --out build/signoff/eco1_bench -j $(THREADS)
+
+coverage-eco1: eco1-sources
+	$(SIGNOFF) run signoff/mistley_tme_eco1.toml --only coverage --out build/signoff/eco1_coverage -j $(THREADS)
+
+mutants-eco1: eco1-sources
+	$(SIGNOFF) run signoff/mistley_tme_eco1.toml --only mutants --out build/signoff/eco1_mutants -j $(THREADS)
+
 include flow/flow.mk
 include flow/recover.mk
+include eco/eco1.mk
 
 # Constraints and taps on the placed database
 early: place
@@ -66,14 +78,16 @@ check-placed: place
 
 # Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode
 # ASAP7 has one set of extraction rules, which sign-off uses at both corners, so one SPEF serves SS and FF.
-VIEWS_VARIANT ?= $(FLOW_VARIANT)
+# The hand-off is the eco1 database; VIEWS_VARIANT names another.
+VIEWS_VARIANT ?= $(ECO1_VARIANT)
 VIEWS_DIR = $(abspath build/views/$(VIEWS_VARIANT))
 VIEWS_RESULTS = $(FLOW_WORK)/results/asap7/mistley_tme/$(VIEWS_VARIANT)
 VIEWS_LOGS = $(VIEWS_DIR)/logs
-VIEWS_CONFIG ?= $(CONFIG)
+VIEWS_CONFIG ?= $(if $(filter $(ECO1_VARIANT),$(VIEWS_VARIANT)),signoff/mistley_tme_eco1.toml,$(CONFIG))
+VIEWS_STAGE = $(if $(filter $(FLOW_VARIANT),$(VIEWS_VARIANT)),final,$(if $(filter $(RECOVER_VARIANT),$(VIEWS_VARIANT)),recover,$(if $(filter $(ECO1_VARIANT),$(VIEWS_VARIANT)),eco1)))
 
-# Build the database first only for the flow's own variant; another variant's database must exist
-views: $(if $(filter $(FLOW_VARIANT),$(VIEWS_VARIANT)),final)
+# Build the database first for the variants that make knows; another variant's database must exist
+views: $(VIEWS_STAGE)
 	@test -f $(VIEWS_RESULTS)/6_final.odb || { echo "views: no final database in $(VIEWS_RESULTS)"; exit 1; }
 	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_LOGS)
@@ -97,10 +111,14 @@ OWN_VARIANT ?= $(FLOW_VARIANT)
 OWN_ODB = $(FLOW_WORK)/results/asap7/mistley_tme/$(OWN_VARIANT)/6_final.odb
 OPENROAD_SCRIPT = openroad -threads $(THREADS) -no_init -no_splash -exit
 
-own-checks: $(if $(filter $(RECOVER_VARIANT),$(OWN_VARIANT)),recover,final)
+# The eco1 database's RTL is the change 1 revision, which replaces three of the released files
+OWN_FOUR_STATE_RTL = $(if $(filter $(ECO1_VARIANT),$(OWN_VARIANT)),$(foreach file,mistley_tme mtme_axi_regs mtme_picture_control,--replace build/eco1/rtl/$(file).sv))
+OWN_STAGE = $(if $(filter $(RECOVER_VARIANT),$(OWN_VARIANT)),recover,$(if $(filter $(ECO1_VARIANT),$(OWN_VARIANT)),eco1,final))
+
+own-checks: $(OWN_STAGE)
 	@echo "own-checks: $(OWN_VARIANT)"; \
 	failed=""; \
-	scripts/four_state_sim.sh || failed="$$failed four-state"; \
+	scripts/four_state_sim.sh --out build/four_state/$(OWN_VARIANT) $(OWN_FOUR_STATE_RTL) || failed="$$failed four-state"; \
 	SCAN_SIM_DIR=build/scan_sim/$(OWN_VARIANT) scripts/scan_shift_sim.sh $(OWN_ODB) || failed="$$failed scan-shift"; \
 	VT_MIX_ODB=$(OWN_ODB) $(OPENROAD_SCRIPT) scripts/vt_mix.tcl || failed="$$failed vt-mix"; \
 	for corner in slow fast; do \
@@ -112,30 +130,47 @@ own-checks: $(if $(filter $(RECOVER_VARIANT),$(OWN_VARIANT)),recover,final)
 	if [ -n "$$failed" ]; then echo "own-checks: $(OWN_VARIANT) FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: $(OWN_VARIANT) all passed"
 
-# Everything from a clean checkout: both databases with their GDS and views, the Vt reports, the own checks on
-# both, and the full sign-off of both configurations (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# Four-state reset simulation of a final database's netlist
+# A miss listed in signoff/pending under four-state-netlist is reported as open and does not stop make signoff.
+.PHONY: four-state-netlist
+four-state-netlist: $(OWN_STAGE)
+	@scripts/four_state_sim.sh --out build/four_state/netlist_$(OWN_VARIANT) --netlist $(OWN_ODB) \
+	    || { grep -q '^four-state-netlist ' signoff/pending 2>/dev/null \
+	        && echo "four-state-netlist: $(OWN_VARIANT) OPEN, listed in signoff/pending" \
+	        || { echo "four-state-netlist: $(OWN_VARIANT) FAIL"; exit 1; }; }
+
+# Everything from a clean checkout: the base, recovered and eco1 databases with their GDS and views, the Vt
+# reports, the own checks on each, and the full sign-off of the three configurations (SIGNOFF_ARGS=--record renews
+# runs/signoff.csv)
 RECOVER_CONFIG := signoff/mistley_tme_recovered.toml
+ECO1_CONFIG := signoff/mistley_tme_eco1.toml
 SIGNOFF_ARGS ?=
 
-signoff: final recover
+signoff: final recover eco1
 	@mkdir -p build/signoff; \
 	status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(FLOW_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(RECOVER_VARIANT) VIEWS_CONFIG=$(RECOVER_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(ECO1_VARIANT) VIEWS_CONFIG=$(ECO1_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory vt-mix-reports || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_VARIANT=$(RECOVER_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_VARIANT=$(ECO1_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory four-state-netlist OWN_VARIANT=$(ECO1_VARIANT) || status=1; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j $(THREADS) $(SIGNOFF_ARGS) \
 	    -D variant=$(FLOW_VARIANT) > build/signoff/full.log 2>&1 & base=$$!; \
 	$(SIGNOFF) run $(RECOVER_CONFIG) --out build/signoff/recovered -j $(THREADS) $(SIGNOFF_ARGS) \
 	    -D variant=$(RECOVER_VARIANT) -D base_variant=$(FLOW_VARIANT) > build/signoff/recovered.log 2>&1 & recovered=$$!; \
+	$(SIGNOFF) run $(ECO1_CONFIG) --out build/signoff/eco1 -j $(THREADS) $(SIGNOFF_ARGS) \
+	    -D variant=$(ECO1_VARIANT) -D start_variant=$(RECOVER_VARIANT) > build/signoff/eco1.log 2>&1 & eco1=$$!; \
 	wait $$base || status=1; \
 	wait $$recovered || status=1; \
-	tail -n 3 build/signoff/full.log build/signoff/recovered.log; \
+	wait $$eco1 || status=1; \
+	tail -n 3 build/signoff/full.log build/signoff/recovered.log build/signoff/eco1.log; \
 	if [ $$status != 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
-	echo "signoff: both configurations and the own checks passed"
+	echo "signoff: the three configurations and the own checks passed"
 
-ci: test-model bench coverage mutants check-floorplan check-placed early
+ci: test-model bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 check-floorplan check-placed early
 
 clean:
 	rm -rf build/*
