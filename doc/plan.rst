@@ -462,6 +462,17 @@ notes, section Power). The static IR drop must stay within 3% of the supply on e
 their power from the activity of the sustained workload, and the SRAMs count 5 mW for each ``fakeram7_64x256`` and
 ``fakeram_256x128`` and 3 mW for each ``fakeram_256x64``, 26 mW in all.
 
+Sign-off's IR check is the one that the 3% limit applies to. It solves each rail at TT (0.7 V), with the standard
+cells at the activity of the sustained workload and the SRAMs at the figures above, and feeds it at the 189 crossings
+of each rail's M7 straps with the top's M8 straps. ``make ir-margin`` solves the same grid from the same feed points
+at SS (0.63 V), with the tool's default activity and the SRAMs at their Liberty power, and gives each rail's worst
+drop in mV and in % of 0.7 V as a margin figure. That figure reads several times sign-off's, because the default
+activity gives the standard cells three to four times their power in the workload, and the worst drop sits on the M1
+rails under the SAD engines' adders, which carry standard-cell current only. The final stage's stock analysis, now
+turned off, made the same SS assumptions but fed each rail along the whole length of its M7 pins and gave the drop in
+% of 0.63 V. Its figure read high for the activity, the corner and that smaller base, not for the feed, since the
+pins feed the grid more strongly than the 189 points and read about 3 mV lower.
+
 Scan
 ====
 

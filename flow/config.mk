@@ -99,5 +99,12 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_check.tcl
 # Finishing
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
 
+# Leave out the final stage's stock IR analysis. It feeds the grid at the tool's own points with the tool's default
+# activity at SS, so its figure (4.2% on VDD and 4.5% on VSS on r7) answers neither the sign-off question nor the
+# margin one. Sign-off's IR check feeds the 189 M7 points of each rail at TT with the workload's activity, and
+# make ir-margin gives the SS figure at those points with the default activity.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
 # Threads
 export NUM_CORES ?= 4

@@ -150,3 +150,19 @@ clock-report:
 
 vt-mix:
 	VT_MIX_ODB=$(ODB) openroad -no_init -no_splash -exit $(FLOW_PROJECT)/scripts/vt_mix.tcl
+
+# Static IR drop at SS with the default activity, fed at the top's M8 crossings: make ir-margin [IR_VARIANT=recovered]
+# IR_FEED=pins feeds the grid at its pin shapes instead, as the flow's own report did.
+IR_VARIANT ?= $(FLOW_VARIANT)
+IR_RESULTS = $(FLOW_WORK)/results/asap7/mistley_tme/$(IR_VARIANT)
+IR_SOURCES ?= $(FLOW_PROJECT)/signoff/mistley_tme.sources.toml
+IR_FEED ?= top
+IR_WORK ?= $(FLOW_PROJECT)/build/ir_margin/$(IR_VARIANT)-$(IR_FEED)
+
+.PHONY: ir-margin
+ir-margin:
+	@mkdir -p $(IR_WORK)
+	set -o pipefail; IR_MARGIN_ODB=$(IR_RESULTS)/6_final.odb IR_MARGIN_SPEF=$(IR_RESULTS)/6_final.spef \
+	    IR_MARGIN_SOURCES=$(IR_SOURCES) IR_MARGIN_FEED=$(IR_FEED) IR_MARGIN_WORK=$(IR_WORK) \
+	    openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(FLOW_PROJECT)/scripts/ir_margin.tcl \
+	    2>&1 | tee $(IR_WORK)/ir_margin.log | grep --line-buffered '^ir_margin: '
