@@ -145,8 +145,9 @@ library as well.
 Views
 =====
 
-The hand-off holds these views of the leakage-recovered, signed-off database. ``make views`` writes them into
-``build/views/recovered``, and the LEF and both Liberty files are also kept in the repository under ``views/``.
+The hand-off holds these views of the eco1 database, which is change 1 made on the leakage-recovered database.
+``make views`` writes them into ``build/views/eco1``, and the LEF and both Liberty files are also kept in the
+repository under ``views/``, beside the Vt-mix reports of the base and recovered databases.
 
 .. list-table::
    :header-rows: 1

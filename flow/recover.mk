@@ -64,15 +64,17 @@ recover: $(RECOVER_STAMPS)/recover.done
 # Vt mix and leakage before and after recovery
 VT_MIX_REPORTS = $(FLOW_PROJECT)/build/reports
 
+# The reports name their database from the project's root, so that a rebuild anywhere writes the same text.
+vt_mix_report = @mkdir -p $(VT_MIX_REPORTS); \
+	set -o pipefail; { echo "\# Vt mix and leakage of the $(1) database, written by make vt-mix-$(1) with scripts/vt_mix.tcl"; \
+	cd $(FLOW_PROJECT) && VT_MIX_ODB=$(patsubst $(FLOW_PROJECT)/%,%,$(2)) openroad -threads $(NUM_CORES) -no_init \
+	    -no_splash -exit scripts/vt_mix.tcl 2>&1 | grep '^vt_mix: '; } | tee $(VT_MIX_REPORTS)/vt_mix_$(1).txt
+
 vt-mix-base: $(RECOVER_BASE)
-	@mkdir -p $(VT_MIX_REPORTS)
-	set -o pipefail; VT_MIX_ODB=$(FLOW_RESULTS)/6_final.odb openroad -threads $(NUM_CORES) -no_init -no_splash -exit \
-	    $(FLOW_PROJECT)/scripts/vt_mix.tcl 2>&1 | grep '^vt_mix: ' | tee $(VT_MIX_REPORTS)/vt_mix_base.txt
+	$(call vt_mix_report,base,$(FLOW_RESULTS)/6_final.odb)
 
 vt-mix-recovered: recover
-	@mkdir -p $(VT_MIX_REPORTS)
-	set -o pipefail; VT_MIX_ODB=$(RECOVER_RESULTS)/6_final.odb openroad -threads $(NUM_CORES) -no_init -no_splash -exit \
-	    $(FLOW_PROJECT)/scripts/vt_mix.tcl 2>&1 | grep '^vt_mix: ' | tee $(VT_MIX_REPORTS)/vt_mix_recovered.txt
+	$(call vt_mix_report,recovered,$(RECOVER_RESULTS)/6_final.odb)
 
 vt-mix-reports: vt-mix-base vt-mix-recovered
 
