@@ -632,10 +632,13 @@ hold no start-event net, because synthesis can fold it into the accepted-start l
 small gate netlist written by hand, ``eco/eco1_patch.v``, on named nets of the routed database, such as the start
 toggle and its core copy, the picture-active register, the registered resets and the read-address decode.
 
-The patch uses the kit's NAND2, NOR2, AOI21, OAI21, inverters and buffers, because the kit has no MUX2. It takes
-the register's output from the scan flop's QN, the flop's only output. Before it changes anything, the ECO script
-checks that every tapped net exists in the routed database, and it stops with an error if one does not. A tapped
-net with little slack is loaded through a new buffer.
+The kit has no MUX2, so the register's select is an AO22 with an inverter, and the read path adds a NOR2 and an
+AO21 in front of the ``s_axi_rdata[3]`` register. The cells are the sizes that the flow may use (no ``xp`` size)
+in the SRAM flavour, the highest Vt, since every new path has hundreds of picoseconds to spare. The patch takes the
+register's output from the scan flop's QN, the flop's only output. Before it changes anything, the ECO script
+checks that every tapped net exists in the routed database and reads each tapped net's setup slack. It stops with
+an error if a net is missing, or if a net with less than 60 ps of slack has a load other than a buffer. The two
+reset nets that the start event needs have 19.6 and 39.5 ps, so each is loaded through a BUFx2 of its own.
 
 New register
 ------------
@@ -652,14 +655,22 @@ by one register and needs no lockup latch, and the chains stay within 5% of thei
 Placement, routing and repair
 -----------------------------
 
-Every existing cell is locked. The new cells go into free sites next to the logic that they join, by incremental
-legalization. Only the changed nets are routed and every other wire is held, with the aim of leaving M5 to M7 and
-their vias unchanged.
+No existing cell moves. Each new cell is first put where its nets pull it, then takes the nearest run of free
+sites, where only fill cells stand, in a row near that place. The fill cells under it are removed, and single-site
+fill closes the rest of their span.
 
-Setup at SS and hold at FF are repaired with new cells only, so no existing cell is resized, moved or swapped to
-another flavour. Hold is met with a delay buffer where needed, and each new cell takes the flavour that its slack
-allows. The register's output to the AXI read selection crosses from ``clk`` to ``axi_clk`` and is timed as one
-``clk`` cycle, like every other crossing (section Clocks).
+Only the changed nets are routed, on M2 to M4, so that M5 to M7 and their vias stay as released. The incremental
+global route gives guides to the nets that the change touched, and their old wires are removed. Every other net is
+then held as fixed shapes for the detailed router: it becomes a special net for the route, with a copy of its wire
+as special wiring, and its own wire is detached and attached again afterwards. The router reads the released wires
+as its own otherwise, finds markers in them and reroutes them. The stored pin access is cleared first, because
+recovery swapped the masters of many cells and the router fails on a store that mixes the flow's access with cells
+that have none.
+
+Setup at SS and hold at FF of the new paths are measured on extracted parasitics after the route, with 15 ps and
+10 ps of margin. A miss would be repaired in the patch itself, with new cells only, so no existing cell is resized,
+moved or swapped to another flavour. The register's output to the AXI read selection crosses from ``clk`` to
+``axi_clk`` and is timed as one ``clk`` cycle, like every other crossing (section Clocks).
 
 Sign-off
 --------
@@ -683,5 +694,8 @@ leaves it, that a read in the first cycle after each reset returns the stated va
 cycle in which ``STATUS.busy`` falls is ignored and sets the bit.
 
 The eco1 netlist must pass the gate-level testbench, the scan shift simulation with the lengthened chain and the
-four-state reset simulation. The ECO script is run once on ``tests/eco1_bad_patch.v``, a patch that names a net
-missing from the database, and must stop with an error before it changes anything.
+four-state reset simulation. The four-state simulation of a routed netlist reads ``scan_out[2:0]`` unknown with
+``scan_en`` low, on every database since release 1.1, because three chains end on datapath registers that have no
+reset. That miss is listed as open. Each time that ``make eco1`` runs, the ECO script first runs on
+``tests/eco1_bad_patch.v``, a patch that names a net missing from the database, and must stop with an error before
+it changes anything.

@@ -376,12 +376,14 @@ if {$register eq ""} {
 global_connect
 
 # Place each new cell where its nets pull it, from the existing pins on them
-# A tapped net counts at its nearest existing pin, so a long net pulls toward its part nearest the change.
+# A tapped net counts at its driver, so that the new branch leaves the net where its signal starts and the path
+# through the new cell stays short. Any other existing net counts at its nearest pin.
 proc existing_points {net skip} {
     set points {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {$inst in $skip} continue
+        if {[$net getName] in $::tapped && [$iterm getIoType] ne "OUTPUT"} continue
         lappend points [center $inst]
     }
     foreach bterm [$net getBTerms] {
@@ -446,10 +448,22 @@ spread_new_cells $added
 
 # Join the register to the nearest leaf net of its clock's tree
 # Only nets that reach the port through buffers alone count, so the register never lands on axi_clk or behind a
-# clock gate.
+# clock gate. A leaf wired on the change's layers alone comes first, since joining a leaf routes it again.
+proc above_top {net} {
+    global top_layer
+    set top [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+    foreach layer [dict keys [wire_by_layer $net]] {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        if {[$tech_layer getType] eq "ROUTING" && [$tech_layer getRoutingLevel] > $top} {
+            return 1
+        }
+    }
+    return 0
+}
 set register_place [center $register]
 set best_leaf ""
-set best_distance 0
+set best_cost {}
+set leaf_above [dict create]
 foreach inst [$block getInsts] {
     if {$inst eq $register || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm CLK]
@@ -457,9 +471,16 @@ foreach inst [$block getInsts] {
     set leaf [$clock_pin getNet]
     if {[llength [$leaf getBTerms]]} continue
     set d [distance [center $inst] $register_place]
-    if {$best_leaf ne "" && $d >= $best_distance} continue
+    if {$best_leaf ne "" && [lindex $best_cost 0] == 0 && $d >= [lindex $best_cost 1]} continue
     if {[clock_root $clock_pin] ne $register_clock} continue
+    if {![dict exists $leaf_above [$leaf getName]]} {
+        dict set leaf_above [$leaf getName] [above_top $leaf]
+    }
+    set above [dict get $leaf_above [$leaf getName]]
+    if {$best_leaf ne "" && ($above > [lindex $best_cost 0] \
+        || ($above == [lindex $best_cost 0] && $d >= [lindex $best_cost 1]))} continue
     set best_leaf $leaf
+    set best_cost [list $above $d]
     set best_distance $d
     set leaf_neighbour $inst
 }
@@ -640,7 +661,6 @@ foreach inst $added {
 # as fixed shapes, so the detailed router routes the changed nets alone.
 proc route_changed {label} {
     global dirty block out_dir changed_nets new_nets
-    global_route -end_incremental -allow_congestion
     foreach name $dirty {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -648,6 +668,7 @@ proc route_changed {label} {
         }
     }
     set dirty {}
+    global_route -end_incremental -allow_congestion
     reset_pin_access
     set held [hold_released_nets [concat [dict keys $changed_nets] $new_nets]]
     set report [file join $out_dir eco1_${label}_drc.rpt]
