@@ -116,3 +116,21 @@ extracted parasitics.
      - 0
      - 0
      - 6,396 um2
+   * - e1 base and recovered
+     - 5eb98fe (the released RTL and scripts of b76dbbe)
+     - rebuild of r7 from synthesis, SIGNOFF PASS
+     - +16.0 ps, +13.9 ps
+     - 0
+     - +9.6 ps, +12.3 ps
+     - 0
+     - 0
+     - 6,396 um2
+   * - e1
+     - 5eb98fe
+     - change 1 on the recovered database, SIGNOFF PASS
+     - +10.7 ps
+     - 0
+     - +12.4 ps
+     - 0 (9 cells added, 21 nets routed)
+     - 0
+     - 6,397 um2

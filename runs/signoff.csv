@@ -13,6 +13,20 @@ mistley_tme,setup_slack_ns,0.015983
 mistley_tme,synth_cells,38962
 mistley_tme,timed_endpoints,27132
 mistley_tme,wire_length_um,292682
+mistley_tme_eco1,bench_cycles_per_hop,145.78
+mistley_tme_eco1,bench_turnaround_cycles,9
+mistley_tme_eco1,cell_area_um2,6396.58
+mistley_tme_eco1,core_area_um2,25231.6
+mistley_tme_eco1,die_area_um2,25964.1
+mistley_tme_eco1,excepted_endpoints,0
+mistley_tme_eco1,exceptions,2
+mistley_tme_eco1,hold_slack_ns,0.012363
+mistley_tme_eco1,period_ns,0.941
+mistley_tme_eco1,power_mw,68.9522
+mistley_tme_eco1,setup_slack_ns,0.010684
+mistley_tme_eco1,synth_cells,39009
+mistley_tme_eco1,timed_endpoints,27136
+mistley_tme_eco1,wire_length_um,292750
 mistley_tme_recovered,bench_cycles_per_hop,145.78
 mistley_tme_recovered,bench_turnaround_cycles,9
 mistley_tme_recovered,cell_area_um2,6395.53

@@ -1,38 +1,57 @@
 # Mistley-TME
 
 Mistley-TME is the telescopic motion-estimation engine of a broadcast HEVC encoder, built as one flat ASAP7 hard
-macro, `mistley_tme`, at 1.0625 GHz (941 ps at SS) with 13 SAD engines and six SRAM macros. The delivered database
-is leakage-recovered to the specification's Vt mix. Run r7 of commit b76dbbe gives **SIGNOFF PASS** from the
-machine's `signoff` command on both the base database and the recovered one.
+macro, `mistley_tme`, at 1.0625 GHz (941 ps at SS) with 13 SAD engines and six SRAM macros. The database is
+leakage-recovered to the specification's Vt mix, and change 1 (`STATUS[3]`, `start_ignored`) is made on it as an
+ECO. The hand-off is that eco1 database. Run e1 (commit 5eb98fe) gives **SIGNOFF PASS** from the machine's
+`signoff` command on the eco1 database, and on the base and recovered databases rebuilt from the released RTL.
+Release 1.1 (commit b76dbbe) is the latest declared release; release 1.2 is not declared yet (section Status).
 
-![routed layout of the recovered database, run r7](runs/r7/final.png)
+![routed layout of the eco1 database, run e1](runs/e1/final.png)
 
-| target | specification | measured on the recovered database | run |
+| target | specification | measured on the eco1 database | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 28 ps uncertainty | 941 ps met | +13.9 ps (func), +4,561 ps (shift at 10 ns) | r7, b76dbbe |
-| hold at FF, 8 ps uncertainty | met | +12.3 ps in both modes | r7, b76dbbe |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 1.97%, LVT 2.93%, RVT 39.07%, SRAM flavour 56.03% | r7, b76dbbe |
-| leakage | recovered as far as slack allows | standard cells 12.3 uW at TT (33.0 before recovery), 104.3 uW at SS (243.9 before) | r7, b76dbbe |
-| cells | about 50,000 placed | 42,496 placed standard cells (6,396 um2), 38,962 after synthesis, 6 SRAMs, `ENGINES` = 13 | r7, b76dbbe |
-| outline | 53% utilization in a 2:1 core, die at most 25,965 um2 | die 226.80 x 114.48 um (25,964 um2), core 224.64 x 112.32 um, 54.8% with macros | r7, b76dbbe |
-| static IR drop | at most 3% per rail | 0.75% (5.3 mV), fed at the 189 M7 points of each rail under the top's M8 grid | r7, b76dbbe |
-| routing and DRC | clean, signals on M1 to M7 | 0 router-rule violations, 0 DRC errors, nothing on M8 or M9 | r7, b76dbbe |
-| slew and load at SS | Liberty limits (320 ps, 23.04 fF) | worst 267.5 ps and 12.61 fF | r7, b76dbbe |
-| clock trees | axi_clk within 30 ps of clk, SRAMs on an early tap | clk 323.1 ps mean, 47.8 ps skew at SS; axi_clk -2.6 ps at SS and -22.0 ps at FF from clk; SRAM leads in band at both corners, SRAM input hold at least 31.9 ps at FF | r7, b76dbbe |
-| clock pin slew at TT | at most 60 ps | 53.9 ps | r7, b76dbbe |
-| scan | 8 chains within 5%, lockup latch between domains | 778 or 779 registers a chain, 1 lockup latch, shift simulation passes on the final netlist | r7, b76dbbe |
+| setup at SS, 5% OCV, 28 ps uncertainty | 941 ps met | +10.7 ps (func), +4,561 ps (shift at 10 ns) | e1, 5eb98fe |
+| hold at FF, 8 ps uncertainty | met | +12.4 ps in both modes | e1, 5eb98fe |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 1.97%, LVT 2.93%, RVT 39.06%, SRAM flavour 56.04% | e1, 5eb98fe |
+| leakage | recovered as far as slack allows | standard cells 12.3 uW at TT (33.0 before recovery), 104.3 uW at SS (243.9 before) | e1, 5eb98fe |
+| cells | about 50,000 placed (the locked ceiling of 100,000 is twice the plan) | 42,505 placed standard cells (6,397 um2), 39,009 after synthesis, 6 SRAMs, `ENGINES` = 13 | e1, 5eb98fe |
+| outline | 53% utilization in a 2:1 core, die at most 25,965 um2 | die 226.80 x 114.48 um (25,964 um2), core 224.64 x 112.32 um, 54.8% with macros | e1, 5eb98fe |
+| static IR drop | at most 3% per rail | 0.75% (5.3 mV), fed at the 189 M7 points of each rail under the top's M8 grid | e1, 5eb98fe |
+| routing and DRC | clean, signals on M1 to M7 | 0 router-rule violations, 0 DRC errors, nothing on M8 or M9 | e1, 5eb98fe |
+| slew and load at SS | Liberty limits (320 ps, 23.04 fF) | worst 267.6 ps and 12.61 fF | e1, 5eb98fe |
+| clock trees | axi_clk within 30 ps of clk, SRAMs on an early tap | clk 323.1 ps mean, 47.8 ps skew at SS; axi_clk -2.5 ps at SS and -22.0 ps at FF from clk; SRAM leads in band at both corners, SRAM input hold at least 31.9 ps at FF | e1, 5eb98fe |
+| clock pin slew at TT | at most 60 ps | 54.1 ps | e1, 5eb98fe |
+| scan | 8 chains within 5%, lockup latch between domains | 778 or 779 registers a chain, 1 lockup latch, shift simulation passes on the final netlist | e1, 5eb98fe |
 | cycles per hop | at most 150 | 145.78 | bench workload |
 | hop turnaround | at most 11 cycles | 9 | bench workload |
-| coverage, mutants | 90% lines and branches | 99.74% lines, 99.46% branches, 29 of 30 mutants and 18 of 20 control mutants caught | r7 sign-off |
+| coverage, mutants | 90% lines and branches | 99.74% lines, 99.46% branches, 29 of 30 mutants and 18 of 20 control mutants caught (change 1 revision) | e1 sign-off |
 
-Power at the sustained workload is 69.0 mW at the typical corner, from sign-off's power check. Figures through the
+Power at the sustained workload is 68.95 mW at the typical corner, from sign-off's power check. Figures through the
 SRAMs rest on the fakeram models' typical-only views with a 10% derate, and their power on the specification's
 figures, so SRAM timing, power, leakage and IR drop are estimates. The run records in `runs/` give the history
-from the first placement (p2) to r7, and `runs/r7.rst` compares r7 with r6.
+from the first placement (p2) to r7 and the change (e1), and `runs/e1.rst` compares eco1 with the recovered
+database.
+
+## Change 1
+
+Change 1 adds `STATUS[3]`, `start_ignored`: an ignored start event sets it, the next start that is not ignored
+clears it, a core reset clears it and an AXI reset alone leaves it (interface specification, sections Picture start
+and Resets). The released RTL and bench stay as they are. The change 1 revision is `eco/rtl.patch` and
+`eco/tb.patch`, which `make eco1-sources` applies to copies in `build/eco1`; the eco1 configuration's design file
+is `eco/design.json`, and its bench has 12 runs.
+
+`make eco1` runs `eco/eco1.tcl` on the recovered database with the patch netlist `eco/eco1_patch.v`, written on
+named nets of the routed database. The script checks every tapped net first and is seen to refuse
+`tests/eco1_bad_patch.v` on each run. In run e1 it added 9 cells (1.05 um2) in free sites, with no existing cell
+moved, joined the new register to a `clk` leaf and stitched it into a `clk` chain, and routed only the 21 changed
+and new nets, on M2 to M4, with 0 router violations. M5 to M7 and their vias are as released. Sign-off's `frozen`
+check holds ports, pins, pin order, outline, placement, the clock tree (the new register excepted) and V4 to M7
+against the recovered database, and `equiv` proves eco1 equal to the synthesized change 1 revision.
 
 ## Release 1.1
 
-Release 1.1 is commit b76dbbe. Later commits change only `README.md`, `doc/`, `views/README.md` and `runs/`.
+Release 1.1 is commit b76dbbe, the base and recovered databases without change 1.
 It replaces release 1.0 (commit 124b9cc), whose `make signoff` failed one own check on the base database (SRAM
 input hold of 15.2 ps against the 17 ps aim).
 - `signoff run --release` on the r7 databases gave SIGNOFF PASS for both configurations: 29 checks passed on the
@@ -50,12 +69,15 @@ input hold of 15.2 ps against the 17 ps aim).
 
 ## Hand-off
 
-`make views VIEWS_VARIANT=recovered` writes the GDS, LEF, Liberty at SS and at FF (each in a session with only its
-corner loaded, without the input driver), the netlist, the SPEF and the SDC of each mode into
-`build/views/recovered`. The LEF and both Liberty views are also committed in `views/`, and sign-off's `rebuilt`
-check holds them equal to every rebuild. `scripts/check_views.py` checks the LEF's pins against the floorplan and
-the Liberty's port timing against the port budgets. The integration notes (`doc/integration.rst`) give the outline,
-pins, power, clocking with its 10 ps pin skew limit, what the views leave out, and the Vt mix and leakage.
+`make views` writes the GDS, LEF, Liberty at SS and at FF (each in a session with only its corner loaded, without
+the input driver), the netlist, the SPEF and the SDC of each mode of the eco1 database into `build/views/eco1`
+(`VIEWS_VARIANT=NAME` for another database). The LEF and both Liberty views are committed in `views/`, with the
+Vt-mix reports of the base and recovered databases, and sign-off's `rebuilt` check holds them equal to every
+rebuild. The LEF is release 1.1's; the Liberty views differ by the new cells' area and by the `s_axi_araddr` and
+ready-output arcs that the change moves (run record e1). `scripts/check_views.py` checks the LEF's pins against the
+floorplan and the Liberty's port timing against the port budgets. The integration notes (`doc/integration.rst`)
+give the outline, pins, power, clocking with its 10 ps pin skew limit, what the views leave out, the Vt mix and
+leakage, and the change list of change 1.
 
 ## RTL freeze
 
@@ -71,40 +93,57 @@ Closed:
   in the plan's section Verification;
 - constraints for the func and shift modes, with the floorplan, macro, pin, power-grid, scan-stitch and clock-tree
   scripts;
-- a repair stage on the routed database in `make final`, seen to fix r4 (11 slew misses and a -7.7 ps hold miss
-  to none, `runs/r4_repair.rst`) and r7 (a -1.4 ps hold miss), with slew, load and setup margins in repair; since
-  run r7 it writes its database before extraction, which had broken the wires (run record r7);
-- the SRAM clock branches, with a BUFx16f at each tap and the lead held at both corners: every SRAM input keeps at
-  least 26.4 ps of hold at FF on the base (aim 17 ps);
-- leakage recovery as an ECO on the routed database (`make recover`), with its own sign-off configuration that
-  holds ports, pins, placement, clock trees and wires frozen;
-- the full sign-off of both databases of r7 with SIGNOFF PASS, the own checks on both, and the hand-off views.
+- a repair stage on the routed database in `make final`, seen to fix r4 and r7, which writes its database before
+  extraction (run record r7);
+- the SRAM clock branches, with a BUFx16f at each tap and the lead held at both corners;
+- leakage recovery as an ECO on the routed database (`make recover`), with its own sign-off configuration;
+- change 1 as an ECO on the recovered database (`make eco1`), with its specification, RTL and bench revision, its
+  own sign-off configuration and `[frozen]` table, the hand-off views from eco1 and run record e1;
+- in run e1, SIGNOFF PASS on the base and recovered databases rebuilt from the released RTL and on eco1 (the last
+  in a run with `--record`, which wrote eco1's rows of `runs/signoff.csv`), and every own check on eco1 passed:
+  four-state reset on the change 1 RTL, scan shift with the lengthened chain, Vt mix, the clock report at SS and
+  FF, and the floorplan;
+- the final stage's stock IR report is off, because it fed the grid at the tool's own points with the tool's default
+  activity, and `make ir-margin` gives the SS figure at sign-off's feed points as a margin beside sign-off's check
+  (plan, section Power grid). On the recovered database it reads 3.36% on VDD and 3.31% on VSS of 0.7 V at 113 mW.
 
 Open:
+- Release 1.2 is not declared: `signoff run --release` on the three configurations and a `make signoff` from a
+  clean checkout, which now builds and signs off all three databases, have not been run.
+- The four-state reset simulation of a routed netlist (`make four-state-netlist`) fails on every database since
+  release 1.1: `scan_out[2:0]` reads unknown with `scan_en` low, because three scan chains end on datapath registers
+  without reset. It is listed in `signoff/pending`; the RTL ties `scan_out` to 0 and never shows it.
+- Change 1 moves some port timing, though every arc stays within its budget: `s_axi_araddr` setup up to 37.4 ps and
+  hold up to 32.1 ps later at SS, and the ready outputs 7.9 ps later at SS (run record e1).
 - `u_field_sram1`'s SRAM lead at SS is 45.4 ps, 5.4 ps inside its band of 60 +- 20, because the delay buffer
   that trims the lead takes about 24 ps at a step.
-- axi_clk runs 22.1 ps ahead of clk at FF, inside the 30 ps limit.
-- The clock pin slew at TT is 53.9 ps of the 60 ps limit.
-- The locked size limit plans 100,000 cells, where the specification asks for about 50,000; the design has
-  42,496 placed standard cells.
+- axi_clk runs 22.0 ps ahead of clk at FF, inside the 30 ps limit.
+- The clock pin slew at TT is 54.1 ps of the 60 ps limit.
 - The GDS holds empty fakeram cells, because the kit has no layout for them, and every SRAM figure is an estimate.
+
+The locked `cells` figure (100,000) is a ceiling at twice the planned size, because synthesis settings alone move
+the count by half (design review, finding N1); the design has 42,505 placed standard cells against the plan's
+about 50,000.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, bench, coverage, mutants, placement, floorplan and placed-design checks, `signoff --early` |
+| `make ci` | model tests, bench, coverage and mutants of both RTL revisions, placement, floorplan and placed-design checks, `signoff --early` |
 | `make final` | synthesis to GDS of the base database in `build/flow`, each stage redone only when its inputs' content changes |
 | `make recover` | the leakage-recovered database and its GDS, from the base |
-| `make views VIEWS_VARIANT=NAME` | the hand-off views of a database in `build/views/NAME` |
+| `make eco1` | change 1 on the recovered database, and its GDS (after `make eco1-synth`, the synthesized change 1 revision) |
+| `make views [VIEWS_VARIANT=NAME]` | the hand-off views of eco1, or of another database, in `build/views/NAME` |
 | `make vt-mix-reports` | the Vt mix and leakage before and after recovery, in `build/reports` |
 | `make own-checks OWN_VARIANT=NAME` | four-state reset, scan shift, Vt mix, clock trees and floorplan on a database |
-| `make signoff` | all of the above for both databases, then the full sign-off of both configurations |
+| `make four-state-netlist OWN_VARIANT=NAME` | four-state reset simulation of a database's netlist |
+| `make ir-margin IR_VARIANT=NAME` | static IR drop at SS with the default activity, at sign-off's feed points |
+| `make signoff` | all of the above for the three databases, then the full sign-off of the three configurations |
 
 Every flow run pins its thread count (`THREADS`, default 8), so a rebuild repeats its results exactly.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off, version 1.6d), OpenROAD-flow-scripts with the
-ASAP7 platform, OpenROAD, Yosys with `read_slang`, Icarus Verilog 13, Verilator and Python 3 with pytest. Only
-SIGNOFF PASS from `signoff` counts as signed off. Test command: `make ci`.
+ASAP7 platform, OpenROAD, Yosys with `read_slang`, Icarus Verilog 13, Verilator, `patch`, and Python 3.11 or later
+(for `tomllib`) with pytest. Only SIGNOFF PASS from `signoff` counts as signed off. Test command: `make ci`.

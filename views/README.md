@@ -3,7 +3,7 @@
 These files are generated, not edited. `make views` writes the LEF and Liberty with `scripts/write_views.tcl`
 from the eco1 database (change 1 on the leakage-recovered database), and `make vt-mix-reports` writes the two
 Vt-mix reports with `scripts/vt_mix.tcl`. `make signoff` writes them all again and has the sign-off hold each one
-equal to the committed copy. The ones here come from run e1 (commit COMMIT_E1):
+equal to the committed copy. The ones here come from run e1 (commit 5eb98fe):
 
 | file | contents |
 |---|---|
@@ -14,6 +14,6 @@ equal to the committed copy. The ones here come from run e1 (commit COMMIT_E1):
 | `vt_mix_recovered.txt` | Vt mix and leakage of the recovered database, after recovery |
 
 The LEF is the same as release 1.1's. The Liberty views differ from release 1.1's by the area of the new cells and
-by a few hundredths of a picosecond in some arcs. The integration notes, section Views, say what the Liberty views
+by the arcs that change 1 moves (run record e1). The integration notes, section Views, say what the Liberty views
 contain and leave out, and section Change 1 what the change means for the top. The Vt mix of eco1 itself is in the
 run record of run e1.
