@@ -225,11 +225,8 @@ Second review of the plan
 Review of change 1
 ==================
 
-Change 1 (``STATUS.start_ignored``, an ECO on the recovered database) was reviewed by one reviewer who had no
-part in it, working from the requirements, the block plan and the interface specification's sections Registers,
-Picture start and Resets, by reading and arithmetic. The review found the rest of the change sound, including the
-start event in the cycle in which ``STATUS.busy`` falls, each reset alone, the timing of the new paths, the load
-on tapped nets, the area and the Vt mix.
+The review of change 1 (``STATUS.start_ignored``, an ECO on the recovered database) gave four findings, each with
+the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +251,8 @@ on tapped nets, the area and the Vt mix.
        the registers nearest the tapped nets sit in the AXI column. A new register chosen by distance alone can
        land on an ``axi_clk`` leaf and never set.
      - high
-     - The register's clock pin joins a ``clk`` leaf net, chosen by the driving clock net and then by distance.
+     - The register's clock pin joins a ``clk`` leaf net, chosen by the driving clock net, then among leaves
+       wired on M2 to M4 alone, then by distance.
      - ``start_ignored`` on the eco1 netlist (the gate-level testbench of the eco1 sign-off, run e1), and the
        equivalence check of run e1, which compares the clock of every register
    * - E3
@@ -270,5 +268,6 @@ on tapped nets, the area and the Vt mix.
      - The kit has no MUX2, and its scan flop has only a QN output. A cell list that names a MUX2 or a Q pin finds
        no master or pin.
      - low
-     - The patch uses the kit's NAND2, NOR2, AOI21, OAI21, inverters and buffers, and the scan flop's QN.
+     - The patch builds the select from an AO22 and an inverter and uses the kit's AND4, NOR2, AO21, inverter and
+       buffer cells, and the scan flop's QN.
      - Run record e1, which lists the cells that the ECO added

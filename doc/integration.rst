@@ -212,8 +212,12 @@ the top it means the following:
 
 - One more ``STATUS`` bit. The bit belongs to the core domain, so a core reset clears it and an AXI reset alone
   leaves it.
-- No change to the ports, the port timing, the pins or the outline.
+- No change to the ports, the pins or the outline. The port timing moves within the port budgets: the setup of
+  ``s_axi_araddr`` rises by up to 37.4 ps and its hold by up to 32.1 ps at SS, because a read-address path now runs
+  through the new cells, and the clock-to-output of ``ctu_ready``, ``fld_ready`` and ``win_row_ready`` rises by
+  7.9 ps at SS. Every other arc moves by less than 1.5 ps, apart from two ``scan_out`` bits (up to 8.0 ps).
 - Every view of section Views is written again from the eco1 database. The GDS, netlist and SPEF hold the new
   cells, so you must take all the views together.
 - The Vt mix and leakage figures of section Threshold flavours and leakage are those of run r7's recovered
-  database. The run record of run e1 gives eco1's.
+  database. On eco1 they are the same to the figures' precision, with RVT at 39.06% and the SRAM flavour at
+  56.04% (run record e1).

@@ -592,7 +592,8 @@ A start event that arrives while a picture is in progress is ignored and leaves 
 slow one. Change 1 adds ``STATUS[3]``, ``start_ignored``, a core-domain level that an ignored start event sets and
 that the next start event that is not ignored clears, whether it is accepted or rejected. A core reset clears it,
 and an AXI reset alone leaves it. The interface specification, sections Picture start and Resets, gives every case.
-No hop result, port, port timing or other register changes.
+No hop result, port or other register changes. Some port timing moves, within the port budgets, because a
+read-address path runs through the new cells (run record e1).
 
 In the RTL the start event is the difference between the start toggle and the core's copy of it, while both
 domains are out of reset and settled. At each start event the new register takes ``picture_active``. A start event
