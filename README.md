@@ -108,8 +108,9 @@ Closed:
   (plan, section Power grid). On the recovered database it reads 3.36% on VDD and 3.31% on VSS of 0.7 V at 113 mW.
 
 Open:
-- Release 1.2 is not declared: `signoff run --release` on the three configurations and a `make signoff` from a
-  clean checkout, which now builds and signs off all three databases, have not been run.
+- Release 1.2 is not declared. `signoff run --release` on the three databases of run e1 gave SIGNOFF PASS on each
+  (29 checks passed on the base, 31 on the recovered and 31 on the eco1 database, with `record` passing), but a
+  `make signoff` from a clean checkout, which now builds and signs off all three databases, has not been run.
 - The four-state reset simulation of a routed netlist (`make four-state-netlist`) fails on every database since
   release 1.1: `scan_out[2:0]` reads unknown with `scan_en` low, because three scan chains end on datapath registers
   without reset. It is listed in `signoff/pending`; the RTL ties `scan_out` to 0 and never shows it.
