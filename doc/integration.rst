@@ -190,7 +190,8 @@ Change 1
 
 Change 1 adds one status bit, ``STATUS[3]`` (``start_ignored``). It reads 1 when the last start event was ignored
 because a picture was in progress, so that software can tell a lost start from a slow picture. The interface
-specification, sections Picture start and Resets, gives every case. Release 1.1 reads 0 in that bit.
+specification, sections Picture start and Resets, gives every case. Release 1.1 reads 0 in that bit; release 1.2,
+the eco1 database, has it.
 
 .. list-table::
    :header-rows: 1

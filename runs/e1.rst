@@ -255,7 +255,8 @@ Not done
 
 - ``signoff run --release`` on the three databases gave SIGNOFF PASS on each (29, 31 and 31 checks passed, with
   ``record`` passing on eco1 against the rows that the ``--record`` run wrote). The clean-checkout ``make signoff``
-  of all three configurations was not run, so release 1.2 is not declared.
+  of all three configurations was not run in this run; it was run afterwards on commit 6fe06da and declared release
+  1.2 (run record release 1.2).
 - The final stage's stock IR analysis is off. Its r7 figures (4.17% on VDD and 4.45% on VSS, of 0.63 V) were not
   reproduced: ``make ir-margin IR_FEED=pins``, which feeds the grid at its pin shapes as the stock analysis did,
   gave 21.8 and 21.6 mV (3.46% and 3.43% of 0.63 V) on this rebuild's base at 119 mW, where r7's report gave 128 mW.

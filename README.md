@@ -5,7 +5,8 @@ macro, `mistley_tme`, at 1.0625 GHz (941 ps at SS) with 13 SAD engines and six S
 leakage-recovered to the specification's Vt mix, and change 1 (`STATUS[3]`, `start_ignored`) is made on it as an
 ECO. The hand-off is that eco1 database. Run e1 (commit 5eb98fe) gives **SIGNOFF PASS** from the machine's
 `signoff` command on the eco1 database, and on the base and recovered databases rebuilt from the released RTL.
-Release 1.1 (commit b76dbbe) is the latest declared release; release 1.2 is not declared yet (section Status).
+**Release 1.2 is commit 6fe06da**: a `make signoff` from a clean checkout of it built all three databases and
+signed each off (section Release 1.2). Later commits change only this README and the run records.
 
 ![routed layout of the eco1 database, run e1](runs/e1/final.png)
 
@@ -48,6 +49,25 @@ moved, joined the new register to a `clk` leaf and stitched it into a `clk` chai
 and new nets, on M2 to M4, with 0 router violations. M5 to M7 and their vias are as released. Sign-off's `frozen`
 check holds ports, pins, pin order, outline, placement, the clock tree (the new register excepted) and V4 to M7
 against the recovered database, and `equiv` proves eco1 equal to the synthesized change 1 revision.
+
+## Release 1.2
+
+Release 1.2 is commit 6fe06da: release 1.1 with change 1, handed off as the eco1 database and its views.
+- `signoff run --release` on the three databases of run e1 gave SIGNOFF PASS on each: 29 checks passed on the
+  base, 31 on the recovered and 31 on the eco1 database, with `lock` and `record` passing.
+- `make signoff THREADS=8` was run from a clean checkout of 6fe06da with an empty build folder and an empty
+  environment, without `--record`, in 2 hours 7 minutes. It built the base, recovered and eco1 databases from
+  synthesis with their GDS and views, the Vt-mix reports and the own checks on each, and signed off the three
+  configurations. It ended "the three configurations and the own checks passed".
+- All three ended SIGNOFF PASS (28 checks passed on the base, 30 on the recovered and 30 on the eco1 database).
+  `lock` was not applicable, since that checkout lay outside the workspace that holds the locked limits; `record`
+  passed its 16 figures in each configuration against the committed `runs/signoff.csv`.
+- Every sign-off figure equals run e1's exactly (the RTL simulation's run time aside). The global-route summary
+  (setup 17.2 ps, hold 9.4 ps, no overflow) and the repair stage (hold -1.4 to +9.6 ps) equal r7's, the ECO
+  stage's log equals e1's, and the rebuilt views and Vt-mix reports are byte-equal to the committed ones.
+- The four-state simulation of the eco1 netlist failed as listed in `signoff/pending` (section Status, Open).
+
+The record is `runs/release_1_2.rst`.
 
 ## Release 1.1
 
@@ -99,6 +119,7 @@ Closed:
 - leakage recovery as an ECO on the routed database (`make recover`), with its own sign-off configuration;
 - change 1 as an ECO on the recovered database (`make eco1`), with its specification, RTL and bench revision, its
   own sign-off configuration and `[frozen]` table, the hand-off views from eco1 and run record e1;
+- release 1.2 at commit 6fe06da, with SIGNOFF PASS on the three configurations from a clean checkout;
 - in run e1, SIGNOFF PASS on the base and recovered databases rebuilt from the released RTL and on eco1 (the last
   in a run with `--record`, which wrote eco1's rows of `runs/signoff.csv`), and every own check on eco1 passed:
   four-state reset on the change 1 RTL, scan shift with the lengthened chain, Vt mix, the clock report at SS and
@@ -108,9 +129,6 @@ Closed:
   (plan, section Power grid). On the recovered database it reads 3.36% on VDD and 3.31% on VSS of 0.7 V at 113 mW.
 
 Open:
-- Release 1.2 is not declared. `signoff run --release` on the three databases of run e1 gave SIGNOFF PASS on each
-  (29 checks passed on the base, 31 on the recovered and 31 on the eco1 database, with `record` passing), but a
-  `make signoff` from a clean checkout, which now builds and signs off all three databases, has not been run.
 - The four-state reset simulation of a routed netlist (`make four-state-netlist`) fails on every database since
   release 1.1: `scan_out[2:0]` reads unknown with `scan_en` low, because three scan chains end on datapath registers
   without reset. It is listed in `signoff/pending`; the RTL ties `scan_out` to 0 and never shows it.
