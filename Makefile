@@ -50,6 +50,7 @@ mutants-eco1: eco1-sources
 include flow/flow.mk
 include flow/recover.mk
 include eco/eco1.mk
+include eco/eco2.mk
 
 # Constraints and taps on the placed database
 early: place
@@ -76,15 +77,18 @@ check-placed: place
 	    grep -q '^check_placed: all passed' $$log || { echo "check-placed: $$mode failed"; exit 1; }; \
 	done
 
-# Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode
+# The stage that builds each variant's final database
+variant_stage = $(if $(filter $(FLOW_VARIANT),$(1)),final,$(if $(filter $(RECOVER_VARIANT),$(1)),recover,$(if $(filter $(ECO1_VARIANT),$(1)),eco1,$(if $(filter $(ECO2_VARIANT),$(1)),eco2))))
+
+# Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode and the scan chain order
 # ASAP7 has one set of extraction rules, which sign-off uses at both corners, so one SPEF serves SS and FF.
-# The hand-off is the eco1 database; VIEWS_VARIANT names another.
-VIEWS_VARIANT ?= $(ECO1_VARIANT)
+# The hand-off is the eco2 database; VIEWS_VARIANT names another.
+VIEWS_VARIANT ?= $(ECO2_VARIANT)
 VIEWS_DIR = $(abspath build/views/$(VIEWS_VARIANT))
 VIEWS_RESULTS = $(FLOW_WORK)/results/asap7/mistley_tme/$(VIEWS_VARIANT)
 VIEWS_LOGS = $(VIEWS_DIR)/logs
-VIEWS_CONFIG ?= $(if $(filter $(ECO1_VARIANT),$(VIEWS_VARIANT)),signoff/mistley_tme_eco1.toml,$(CONFIG))
-VIEWS_STAGE = $(if $(filter $(FLOW_VARIANT),$(VIEWS_VARIANT)),final,$(if $(filter $(RECOVER_VARIANT),$(VIEWS_VARIANT)),recover,$(if $(filter $(ECO1_VARIANT),$(VIEWS_VARIANT)),eco1)))
+VIEWS_CONFIG ?= $(if $(filter $(ECO2_VARIANT),$(VIEWS_VARIANT)),signoff/mistley_tme_eco2.toml,$(if $(filter $(ECO1_VARIANT),$(VIEWS_VARIANT)),signoff/mistley_tme_eco1.toml,$(CONFIG)))
+VIEWS_STAGE = $(call variant_stage,$(VIEWS_VARIANT))
 
 # Build the database first for the variants that make knows; another variant's database must exist
 views: $(VIEWS_STAGE)
@@ -100,6 +104,10 @@ views: $(VIEWS_STAGE)
 	        && grep -q '^write_views: done' $(VIEWS_LOGS)/$$step.log \
 	        || { echo "views: $$step failed, see $(VIEWS_LOGS)/$$step.log"; exit 1; }; \
 	done
+	SCAN_ODB=$(VIEWS_RESULTS)/6_final.odb SCAN_CHAINS_FILE=$(VIEWS_DIR)/mistley_tme_scan_chains.txt \
+	    openroad -threads 2 -no_init -no_splash -exit scripts/scan_chains.tcl > $(VIEWS_LOGS)/scan_chains.log 2>&1 \
+	    && grep '^scan_chains: ' $(VIEWS_LOGS)/scan_chains.log \
+	    || { echo "views: the scan chain order failed, see $(VIEWS_LOGS)/scan_chains.log"; exit 1; }
 	install -m 644 $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/mistley_tme.gds
 	install -m 644 $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/mistley_tme.spef
 	@ls -l $(VIEWS_DIR)
@@ -111,9 +119,9 @@ OWN_VARIANT ?= $(FLOW_VARIANT)
 OWN_ODB = $(FLOW_WORK)/results/asap7/mistley_tme/$(OWN_VARIANT)/6_final.odb
 OPENROAD_SCRIPT = openroad -threads $(THREADS) -no_init -no_splash -exit
 
-# The eco1 database's RTL is the change 1 revision, which replaces three of the released files
-OWN_FOUR_STATE_RTL = $(if $(filter $(ECO1_VARIANT),$(OWN_VARIANT)),$(foreach file,mistley_tme mtme_axi_regs mtme_picture_control,--replace build/eco1/rtl/$(file).sv))
-OWN_STAGE = $(if $(filter $(RECOVER_VARIANT),$(OWN_VARIANT)),recover,$(if $(filter $(ECO1_VARIANT),$(OWN_VARIANT)),eco1,final))
+# The RTL of the eco1 and eco2 databases is the change 1 revision, which replaces three of the released files
+OWN_FOUR_STATE_RTL = $(if $(filter $(ECO1_VARIANT) $(ECO2_VARIANT),$(OWN_VARIANT)),$(foreach file,mistley_tme mtme_axi_regs mtme_picture_control,--replace build/eco1/rtl/$(file).sv))
+OWN_STAGE = $(call variant_stage,$(OWN_VARIANT))
 
 own-checks: $(OWN_STAGE)
 	@echo "own-checks: $(OWN_VARIANT)"; \
@@ -131,44 +139,58 @@ own-checks: $(OWN_STAGE)
 	echo "own-checks: $(OWN_VARIANT) all passed"
 
 # Four-state reset simulation of a final database's netlist
-# A miss listed in signoff/pending under four-state-netlist is reported as open and does not stop make signoff.
+# A miss on a released database that the four-state-netlist row of signoff/pending names before its colon is
+# reported as open and does not stop make signoff. On eco2, or with FOUR_STATE_STRICT=1, every miss fails.
+FOUR_STATE_OPEN = $(shell sed -n 's/^four-state-netlist \+\([^:]*\):.*/\1/p' signoff/pending 2>/dev/null)
+FOUR_STATE_STRICT ?= $(if $(filter $(ECO2_VARIANT),$(OWN_VARIANT)),1,0)
+
 .PHONY: four-state-netlist
 four-state-netlist: $(OWN_STAGE)
 	@scripts/four_state_sim.sh --out build/four_state/netlist_$(OWN_VARIANT) --netlist $(OWN_ODB) \
-	    || { grep -q '^four-state-netlist ' signoff/pending 2>/dev/null \
-	        && echo "four-state-netlist: $(OWN_VARIANT) OPEN, listed in signoff/pending" \
-	        || { echo "four-state-netlist: $(OWN_VARIANT) FAIL"; exit 1; }; }
+	    || { if [ "$(FOUR_STATE_STRICT)" != 1 ] && echo "$(FOUR_STATE_OPEN)" | grep -qw -- "$(OWN_VARIANT)"; then \
+	            echo "four-state-netlist: $(OWN_VARIANT) OPEN, listed in signoff/pending"; \
+	        else \
+	            echo "four-state-netlist: $(OWN_VARIANT) FAIL"; exit 1; \
+	        fi; }
 
-# Everything from a clean checkout: the base, recovered and eco1 databases with their GDS and views, the Vt
-# reports, the own checks on each, and the full sign-off of the three configurations (SIGNOFF_ARGS=--record renews
+# Everything from a clean checkout: the base, recovered, eco1 and eco2 databases with their GDS and views, the Vt
+# reports, the own checks on each, and the full sign-off of the four configurations (SIGNOFF_ARGS=--record renews
 # runs/signoff.csv)
+# The flow stages run one at a time at THREADS threads. The four sign-offs run side by side at SIGNOFF_JOBS jobs
+# each, 12 in all, within the machine's 15 cores.
 RECOVER_CONFIG := signoff/mistley_tme_recovered.toml
 ECO1_CONFIG := signoff/mistley_tme_eco1.toml
+ECO2_CONFIG := signoff/mistley_tme_eco2.toml
+SIGNOFF_JOBS ?= 3
 SIGNOFF_ARGS ?=
 
-signoff: final recover eco1
+signoff: final recover eco1 eco2
 	@mkdir -p build/signoff; \
 	status=0; \
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(FLOW_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(RECOVER_VARIANT) VIEWS_CONFIG=$(RECOVER_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(ECO1_VARIANT) VIEWS_CONFIG=$(ECO1_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(ECO2_VARIANT) VIEWS_CONFIG=$(ECO2_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory vt-mix-reports || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_VARIANT=$(RECOVER_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_VARIANT=$(ECO1_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory four-state-netlist OWN_VARIANT=$(ECO1_VARIANT) || status=1; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j $(THREADS) $(SIGNOFF_ARGS) \
+	for variant in $(FLOW_VARIANT) $(RECOVER_VARIANT) $(ECO1_VARIANT) $(ECO2_VARIANT); do \
+	    $(MAKE) --no-print-directory own-checks OWN_VARIANT=$$variant || status=1; \
+	    $(MAKE) --no-print-directory four-state-netlist OWN_VARIANT=$$variant || status=1; \
+	done; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    -D variant=$(FLOW_VARIANT) > build/signoff/full.log 2>&1 & base=$$!; \
-	$(SIGNOFF) run $(RECOVER_CONFIG) --out build/signoff/recovered -j $(THREADS) $(SIGNOFF_ARGS) \
+	$(SIGNOFF) run $(RECOVER_CONFIG) --out build/signoff/recovered -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    -D variant=$(RECOVER_VARIANT) -D base_variant=$(FLOW_VARIANT) > build/signoff/recovered.log 2>&1 & recovered=$$!; \
-	$(SIGNOFF) run $(ECO1_CONFIG) --out build/signoff/eco1 -j $(THREADS) $(SIGNOFF_ARGS) \
+	$(SIGNOFF) run $(ECO1_CONFIG) --out build/signoff/eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    -D variant=$(ECO1_VARIANT) -D start_variant=$(RECOVER_VARIANT) > build/signoff/eco1.log 2>&1 & eco1=$$!; \
+	$(SIGNOFF) run $(ECO2_CONFIG) --out build/signoff/eco2 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    -D variant=$(ECO2_VARIANT) -D start_variant=$(ECO1_VARIANT) > build/signoff/eco2.log 2>&1 & eco2=$$!; \
 	wait $$base || status=1; \
 	wait $$recovered || status=1; \
 	wait $$eco1 || status=1; \
-	tail -n 3 build/signoff/full.log build/signoff/recovered.log build/signoff/eco1.log; \
+	wait $$eco2 || status=1; \
+	tail -n 3 build/signoff/full.log build/signoff/recovered.log build/signoff/eco1.log build/signoff/eco2.log; \
 	if [ $$status != 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
-	echo "signoff: the three configurations and the own checks passed"
+	echo "signoff: the four configurations and the own checks passed"
 
 ci: test-model bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 check-floorplan check-placed early
 

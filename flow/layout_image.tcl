@@ -1,7 +1,8 @@
 # Layout picture
 #
 # Run: IMAGE_ODB=... IMAGE_FILE=....png openroad -no_init -no_splash -exit flow/layout_image.tcl
-# Optional: IMAGE_AREA="x0 y0 x1 y1" in um for a part of the block, IMAGE_LAYERS="M2 M3 M4" for the layers shown
+# Optional: IMAGE_AREA="x0 y0 x1 y1" in um for a part of the block, IMAGE_LAYERS="M2 M3 M4" for the layers shown,
+# IMAGE_NETS="net1 net2" for nets drawn highlighted over the rest
 
 if {![info exists ::layout_image_drawing]} {
     # Read the database, then draw from inside the viewer
@@ -20,6 +21,11 @@ if {![info exists ::layout_image_drawing]} {
     }
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Shape Types/*" visible true
+    if {[info exists ::env(IMAGE_NETS)]} {
+        foreach net $::env(IMAGE_NETS) {
+            select -type Net -name $net -highlight 0
+        }
+    }
     set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1000}]
     if {[info exists ::env(IMAGE_AREA)]} {
         save_image -area $::env(IMAGE_AREA) -width $width $::env(IMAGE_FILE)
