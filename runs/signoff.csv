@@ -27,6 +27,20 @@ mistley_tme_eco1,setup_slack_ns,0.010684
 mistley_tme_eco1,synth_cells,39009
 mistley_tme_eco1,timed_endpoints,27136
 mistley_tme_eco1,wire_length_um,292750
+mistley_tme_eco2,bench_cycles_per_hop,145.78
+mistley_tme_eco2,bench_turnaround_cycles,9
+mistley_tme_eco2,cell_area_um2,6396.58
+mistley_tme_eco2,core_area_um2,25231.6
+mistley_tme_eco2,die_area_um2,25964.1
+mistley_tme_eco2,excepted_endpoints,0
+mistley_tme_eco2,exceptions,2
+mistley_tme_eco2,hold_slack_ns,0.012363
+mistley_tme_eco2,period_ns,0.941
+mistley_tme_eco2,power_mw,68.951
+mistley_tme_eco2,setup_slack_ns,0.010544
+mistley_tme_eco2,synth_cells,39009
+mistley_tme_eco2,timed_endpoints,27136
+mistley_tme_eco2,wire_length_um,293149
 mistley_tme_recovered,bench_cycles_per_hop,145.78
 mistley_tme_recovered,bench_turnaround_cycles,9
 mistley_tme_recovered,cell_area_um2,6395.53

@@ -27,15 +27,15 @@ reason = "change 1 adds the start_ignored register on a clk leaf net and its log
 
 # Hand-off views: the committed LEF and Liberty equal the ones that make views writes from the judged database
 [[rebuilt]]
-committed = "views/mistley_tme.lef"
+committed = "views/eco1/mistley_tme.lef"
 built = "build/views/$variant/mistley_tme.lef"
 
 [[rebuilt]]
-committed = "views/mistley_tme_slow.lib"
+committed = "views/eco1/mistley_tme_slow.lib"
 built = "build/views/$variant/mistley_tme_slow.lib"
 
 [[rebuilt]]
-committed = "views/mistley_tme_fast.lib"
+committed = "views/eco1/mistley_tme_fast.lib"
 built = "build/views/$variant/mistley_tme_fast.lib"
 
 # Vt mix and leakage before and after recovery, as make vt-mix-reports writes them

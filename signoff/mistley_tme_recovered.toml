@@ -26,9 +26,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 reason = "leakage recovery swaps cells between Vt flavours of one footprint on the routed database, so no port, pin, cell place, clock tree cell or wire may move"
 
-# Hand-off views: since change 1 the committed views are the eco1 database's. Its LEF equals this database's, while
-# its Liberty differs by the new cells' area and a few tenths of a picosecond of clock latency, so only the LEF is
-# compared here.
+# Hand-off views: since change 1 the committed views are those of the ECO databases, and views/eco1 keeps eco1's.
+# Its LEF equals this database's, while its Liberty differs by the new cells' area and a few tenths of a picosecond
+# of clock latency, so only the LEF is compared here.
 [[rebuilt]]
-committed = "views/mistley_tme.lef"
+committed = "views/eco1/mistley_tme.lef"
 built = "build/views/$variant/mistley_tme.lef"

@@ -1,0 +1,82 @@
+# Mistley-TME after change 2 (known scan outputs after reset, a metal-only ECO on the eco1 database): the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+# No clock is asynchronous: axi_clk is the top's divide-by-two of clk
+related_clocks = [["clk", "axi_clk"]]
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power.macro_mw]
+fakeram7_64x256 = 5.0
+fakeram_256x128 = 5.0
+fakeram_256x64 = 3.0
+
+# Core clock at SS, 0.63 V, 100 C
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+# AXI4-Lite clock, divide-by-two of clk
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 1.882
+uncertainty_ns = [0.008, 0.028]
+
+# Scan shift at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# Window, CTU and field ports abut the fetch unit
+[[timing.port]]
+name = ["win_row_*", "win_req_*", "ctu_*", "fld_*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+# Hop results reach mode decision beyond the fetch unit
+[[timing.port]]
+name = ["hop_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# AXI4-Lite on axi_clk
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.847]
+output_ns = [0.0, 0.847]
+
+# Neighbour drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Sustained hop rate of the 13-engine array
+[[goal]]
+figure = "bench_cycles_per_hop"
+max = 150
+
+# Hop turnaround
+[[goal]]
+figure = "bench_max_turnaround_cycles"
+max = 11
+
+# Outline fixed at RTL freeze: die 226.80 x 114.48 um, 2:1, from 53% utilization at floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 25965
