@@ -3,9 +3,10 @@ Mistley-TME design review
 =========================
 
 The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and
-the plan alone, by reading and arithmetic. A second review of the plan added five cases, and a review of change 1
-added four. Each row below gives you a case that the plan failed, or a doubt that was settled, with the fix now in
-the block plan and the interface specification and the test or run that covers it.
+the plan alone, by reading and arithmetic. A second review of the plan added five cases, a review of change 1
+added four, and a review of change 2 added four more. Each row below gives you a case that the plan failed, or a
+doubt that was settled, with the fix now in the block plan and the interface specification and the test or run
+that covers it.
 
 Bench runs are named as the testbench names them (``+test=NAME``). Flow checks name the run that shows
 them, as listed in the run records.
@@ -271,3 +272,60 @@ the test or run that covers it.
      - The patch builds the select from an AO22 and an inverter and uses the kit's AND4, NOR2, AO21, inverter and
        buffer cells, and the scan flop's QN.
      - Run record e1, which lists the cells that the ECO added
+
+Review of change 2
+==================
+
+The review of change 2 (known scan outputs after reset, a metal-only ECO on the eco1 database) gave four findings,
+each with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The scan ports sit on the west edge, west of the window SRAM column (x = 15 to 48 um), whose LEF blocks M1
+       to M4. A net from a register east of the column to its port buffer must cross it on M5 or M6 or make a long
+       detour around its north end on M2 to M4. The old ends of chains 0 and 1 lie east of the column, and eco1's
+       frozen table held M5 and M6.
+     - high
+     - The moved registers are taken west of the column first. The end nets of chains 0 and 1 cross it on M5 and
+       M6, no net goes around its north end, and the held layers are those that the route leaves alone (V6 and
+       M7).
+     - The wire-by-layer list of the changed nets in run record e2, and the frozen layer items of the eco2
+       sign-off
+   * - G2
+     - The moved register's QN net takes the load of the branch to the port buffer, and a metal-only change cannot
+       add a buffer. A 9 fF branch costs about 55 ps on every functional path from the register, against 10.7 ps of
+       block slack, so a register chosen on shift timing alone can fail functional setup. Each changed chain also
+       has three new scan paths, not two.
+     - high
+     - The script ranks candidates by functional setup at SS with the branch as a lumped load (at least 60 ps),
+       then slew and load, then shift hold at FF and setup at SS of the join, the old end into the register and the
+       register to ``scan_out``, then hold at FF on the old end's fan-out, then distance. A register that misses
+       after the route is left out and the script runs again.
+     - The ECO script's candidate and path report in run record e2, and setup, hold, slew and load of the eco2
+       sign-off
+   * - G3
+     - A moved register changes the sense from ``scan_in`` of itself and of every register after its old place.
+       The end-to-end sense of a chain stays the same only when the register comes from that chain. Here every
+       moved register comes from chain 3, so chains 0, 1, 2, 6 and 7 each gain one register, chain 3 loses five,
+       and the sense at ``scan_out`` flips for chains 0, 1, 2, 3, 6 and 7. Patterns built on eco1's senses would
+       fail a flush test.
+     - low
+     - The chain order view gives every chain's sense at ``scan_out`` and every register's sense from ``scan_in``,
+       and the block plan, section Change 2, names the chains that flip.
+     - The scan shift simulation through all eight chains on eco2, which traces each chain's length and sense from
+       the netlist
+   * - G4
+     - The ``clk`` to ``scan_out`` arcs of the changed chains start at the moved registers, so eco1's committed
+       Liberty views no longer match the hand-off.
+     - low
+     - eco2's Liberty views at SS and FF are written, held to the port budgets and committed with the LEF and the
+       chain order.
+     - The rebuilt check of the eco2 sign-off, and ``scripts/check_views.py``

@@ -145,9 +145,10 @@ library as well.
 Views
 =====
 
-The hand-off holds these views of the eco1 database, which is change 1 made on the leakage-recovered database.
-``make views`` writes them into ``build/views/eco1``, and the LEF and both Liberty files are also kept in the
-repository under ``views/``, beside the Vt-mix reports of the base and recovered databases.
+The hand-off holds these views of the eco2 database, which is change 2 made on the eco1 database, itself change 1
+made on the leakage-recovered database. ``make views`` writes them into ``build/views/eco2``, and the LEF, both
+Liberty files and the scan chain order are also kept in the repository under ``views/``, beside the Vt-mix reports
+of the base and recovered databases. The views of eco1, the previous hand-off, are kept under ``views/eco1/``.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +170,9 @@ repository under ``views/``, beside the Vt-mix reports of the base and recovered
        FF.
    * - ``mistley_tme_func.sdc``, ``mistley_tme_shift.sdc``
      - Constraints of the functional and shift modes, with every budget resolved to numbers
+   * - ``mistley_tme_scan_chains.txt``
+     - Order of the eight scan chains from ``scan_in`` to ``scan_out``, with the sense of every register (section
+       Change 2)
 
 Each Liberty view holds, for every port, the setup and hold of each input against ``clk`` or ``axi_clk``, the
 clock-to-output delay of each output as a table over load, the pin capacitances, and the minimum and maximum
@@ -222,3 +226,76 @@ the top it means the following:
 - The Vt mix and leakage figures of section Threshold flavours and leakage are those of run r7's recovered
   database. On eco1 they are the same to the figures' precision, with RVT at 39.06% and the SRAM flavour at
   56.04% (run record e1).
+
+Change 2
+========
+
+Change 2 makes every ``scan_out`` bit read a known value in functional mode (``scan_en`` at 0) after a reset of
+both domains. Its value is otherwise unspecified, and the top must not use it. In the netlists of the eco1 and
+earlier databases, ``scan_out[2:0]`` read unknown after reset in a four-state simulation, because chains 0 to 2
+ended on datapath registers without reset. Chains 6 and 7 ended on row-port skid registers without reset, which
+read known only while the row-port inputs are held at known values during reset.
+
+The change is a metal-only ECO on the eco1 database, and the resulting eco2 database becomes the hand-off. Five
+registers of the picture-control counters, all taken from chain 3, are moved to the ends of chains 0, 1, 2, 6
+and 7. No cell is added, removed, resized or moved. The ports, pins, outline, register functions, hop results and
+port budgets stay as they were, and shift mode still runs eight chains at 100 MHz with one lockup latch, in
+chain 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 31 10 14
+
+   * - Chain
+     - Old last register
+     - Moved register, now last
+     - Registers
+     - Sense at ``scan_out``
+   * - 0
+     - ``u_search.g_group[0].current_row[48]``
+     - ``u_picture_control.fallback_count[30]``
+     - 780
+     - true
+   * - 1
+     - ``u_search.g_group[3].g_engine[1].u_engine.difference[0]``
+     - ``u_picture_control.fallback_count[27]``
+     - 779
+     - inverted
+   * - 2
+     - ``u_search.g_group[3].g_engine[2].u_engine.difference[48]``
+     - ``u_picture_control.hop_count[29]``
+     - 779
+     - inverted
+   * - 6
+     - ``u_row_port.skid_data[13]``
+     - ``u_picture_control.hop_count[25]``
+     - 779
+     - inverted
+   * - 7
+     - ``u_row_port.skid_data[68]``
+     - ``u_picture_control.block_count[31]``
+     - 779
+     - inverted
+
+Each of these chains held one register fewer on eco1, and its sense at ``scan_out`` was the opposite. Chain 3 now
+holds 773 registers, five fewer, and its sense at ``scan_out`` is inverted where it was true. Chains 4 (779
+registers, inverted) and 5 (778 registers, true) are unchanged. Inside chain 3 the positions and senses from
+``scan_in`` shift behind each moved register's old place, so take every register's sense from the chain view and
+not from eco1's order.
+
+Your pattern generation must read the new chain order from ``views/mistley_tme_scan_chains.txt``, which
+``make views`` writes from the hand-off database. Lines that begin with ``#`` are comments. Each chain starts with
+a chain line, followed by one line for each scan register and lockup latch from ``scan_in`` to ``scan_out``::
+
+   chain 0 scan_in[0] scan_out[0] cells 780 latches 0 out_sense true
+   0 1 u_search.g_group[0].u_aligner.row_out[15]$_DFF_P_ SDFHx1_ASAP7_75t_R clk true
+   0 2 u_search.g_group[0].u_aligner.row_out[14]$_DFF_P_ SDFHx1_ASAP7_75t_R clk inverted
+
+A chain line gives the chain, its two ports, its number of scan registers and lockup latches, and its sense at
+``scan_out``. A cell line gives the chain, the position from ``scan_in`` (a dash for the lockup latch, which is not
+counted), the instance as named in the netlist, the cell, the clock port that clocks it, and its sense. The sense
+is the value that the cell holds after a shift, against the bit that entered at ``scan_in`` (true or inverted).
+
+The ``clk`` to ``scan_out`` arcs of the changed chains now start at the moved registers, so both Liberty views
+change in those arcs (run record e2 gives the figures). Every view of section Views is written again from the eco2
+database, so you must take all the views together. Area, Vt mix and leakage are those of eco1.

@@ -103,6 +103,9 @@ Ports
 
 The direction of a stream is the direction of its data. Its ready runs the other way.
 
+In functional mode (``scan_en`` at 0), every ``scan_out`` bit reads a known value after a reset of both domains,
+from change 2 on. The value is otherwise unspecified, and the top must not use it.
+
 Handshake
 =========
 

@@ -484,6 +484,11 @@ does so through a lockup latch. In the shift mode both clock ports carry the sam
 the top provides by bypassing its divider, and ``scan_en`` is held high. The RTL ties ``scan_out`` to 0 until the
 chains are inserted.
 
+In functional mode each ``scan_out`` shows the last register of its chain, so every chain must end on a register
+with a reset. The released stitch does not keep this rule, and change 2 fixes the hand-off database by ECO (section
+Change 2: known scan outputs after reset). A later re-implementation of the base must build the rule into the
+stitch itself.
+
 Vt plan
 =======
 
@@ -697,6 +702,158 @@ cycle in which ``STATUS.busy`` falls is ignored and sets the bit.
 The eco1 netlist must pass the gate-level testbench, the scan shift simulation with the lengthened chain and the
 four-state reset simulation. The four-state simulation of a routed netlist reads ``scan_out[2:0]`` unknown with
 ``scan_en`` low, on every database since release 1.1, because three chains end on datapath registers that have no
-reset. That miss is listed as open. Each time that ``make eco1`` runs, the ECO script first runs on
-``tests/eco1_bad_patch.v``, a patch that names a net missing from the database, and must stop with an error before
-it changes anything.
+reset. That miss stays listed as open for the released databases, and change 2 removes it. Each time that
+``make eco1`` runs, the ECO script first runs on ``tests/eco1_bad_patch.v``, a patch that names a net missing from
+the database, and must stop with an error before it changes anything.
+
+Change 2: known scan outputs after reset
+========================================
+
+In functional mode a scan output shows the last register of its chain. The released stitch runs each chain east
+through the south half of its strip and back west, so chains 0 to 2 end on SAD-engine datapath registers, which
+have no reset. The four-state reset simulation of the routed netlists (base, recovered and eco1) therefore reads
+``scan_out[2:0]`` unknown with ``scan_en`` low after reset. Chains 6 and 7 end on row-port skid registers, which
+have no reset either. Their outputs read known in that simulation only because the testbench holds the row-port
+inputs at known values during reset, and the top cannot promise that. Change 2 applies the rule of section Scan to
+all eight chains, which changes five of them (0, 1, 2, 6 and 7).
+
+After a reset of both domains, with ``scan_en`` low, every ``scan_out`` bit reads a known value. Its value in
+functional mode is otherwise unspecified (the interface specification, section Ports). Shift mode still has eight
+chains at 100 MHz and one lockup latch, in chain 7. No port, register function, hop result or port budget changes.
+
+Metal-only ECO on eco1
+----------------------
+
+The change moves registers within the scan order and adds no cell, so it is made as a metal-only ECO on the eco1
+database. Every cell, fill included, keeps its master and its place, and only the wires of the reconnected nets
+change. The databases form the chain base, recovered, eco1, eco2, and eco2 becomes the hand-off. The RTL is the
+change 1 revision, unchanged, and the released stitch stays as it is, so that ``make`` still rebuilds the earlier
+databases exactly. ``make eco2`` runs ``eco/eco2.tcl`` on the eco1 database and its parasitics, as flow variant
+``eco2``.
+
+For each changed chain, one ``clk`` register with a reset is taken out of its place and put at the chain's end.
+Its two former neighbours are joined, so the net into its SI now feeds its former successor. The net that fed the
+chain's ``scan_out`` port buffer now feeds its SI, and its QN drives the port buffer. That is three nets for each
+chain and fifteen in all. Where the old end reaches the port through repeaters (``wire9303`` and ``wire9304`` for
+chain 0, ``wire9301`` and ``wire9302`` for chain 1, ``wire6440`` and ``wire6441`` for chain 2), the repeaters stay
+and carry the old end to the moved register's SI, so the QN net of the old last register does not change.
+
+Chains 0 to 2 hold datapath registers alone, so their moved registers cannot come from their own chains. All five
+come from chain 3, from the picture-control counters west of the window SRAM column (about x = 6 to 12 um and
+y = 61 to 67 um). Each is a ``clk`` register on an ungated leaf whose synchronous reset from the core reset
+register takes priority over its enable (synthesis cell type ``$_SDFFE_PP0P_``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Chain
+     - Old last register
+     - Moved register
+   * - 0
+     - ``u_search.g_group[0].current_row[48]``
+     - ``u_picture_control.fallback_count[30]``
+   * - 1
+     - ``u_search.g_group[3].g_engine[1].u_engine.difference[0]``
+     - ``u_picture_control.fallback_count[27]``
+   * - 2
+     - ``u_search.g_group[3].g_engine[2].u_engine.difference[48]``
+     - ``u_picture_control.hop_count[29]``
+   * - 6
+     - ``u_row_port.skid_data[13]``
+     - ``u_picture_control.hop_count[25]``
+   * - 7
+     - ``u_row_port.skid_data[68]``
+     - ``u_picture_control.block_count[31]``
+
+Chains 0 to 7 hold 780, 779, 779, 773, 779, 778, 779 and 779 registers after the change (779, 778, 778, 778, 779,
+778, 778 and 778 before), a spread of 0.9% against the limit of 5%. Every scan register passes its QN on, so a
+chain that gains or loses one register changes its end-to-end sense. The sense at ``scan_out`` of chains 0, 1, 2,
+3, 6 and 7 is therefore the opposite of eco1's. Only a register taken from its own chain would keep the length
+and the sense, but chains 0 to 2 have none to give, and the script takes no register from a changed chain. The
+chain order view (``views/mistley_tme_scan_chains.txt``, written by ``scripts/scan_chains.tcl``) gives every
+chain's sense at ``scan_out`` and every register's sense from ``scan_in``.
+
+Choice of register
+------------------
+
+A metal-only change cannot add a buffer, so the moved register's QN net must carry the branch to the port buffer
+on top of its functional load. The script judges each candidate on these figures, in this order:
+
+#. functional setup at SS on its QN net with the branch added as a lumped load, at least 60 ps, and no new slew or
+   capacitance violation
+#. shift hold at FF (10 ps margin) and setup at SS (15 ps margin) of the three new scan paths, which are the
+   joined neighbours, the old end into the moved register, and the moved register to ``scan_out``
+#. hold at FF on the functional fan-out of the old last register
+#. distance
+
+It never takes a lockup latch, a reset pin register, the first or last register of a chain, a register of a
+changed chain, a register beside one already taken, or a register behind a clock gate. Candidates west of the
+window SRAM column come first, nearest first, and up to six are judged and printed with their figures for each
+chain. A register given by hand (a file named by ``ECO_PICK``) is checked in the same way before anything changes.
+If a chosen register misses its margins after the route, ``make eco2`` runs the script again without it, up to
+four tries.
+
+Routing
+-------
+
+Only the fifteen nets are routed, and every other wire is held as fixed shapes, as in change 1. The scan ports sit
+on the west edge at about y = 2 to 16 um, and the window SRAM column (x = 15 to 48 um, y = 1 to 95 um) blocks M1 to
+M4 in its LEF. The old ends of chains 0 and 1 lie east of the column (``wire9303`` at about (50.7, 1.5) um and
+``wire9301`` at (50.7, 1.2) um), so their nets must cross it, and the incremental global route is allowed M2 to M7.
+Chain 0's end net crossed on M5 and M6 already, and chain 1's ran on M2 along the column's south edge. Both now
+cross on M6 along the column's south edge and climb the corridor west of it on M5. The global router also put the
+QN branch of chain 6's moved register on M5 (62 um), in the corridor west of the column. No net detours around the
+column's north end, which would add about 200 um. Wires and vias change on M2 to M6 and V1 to V5, and the V1 vias
+add landing pads on M1, while V6 and M7 are held. The detailed router reports 0 violations.
+
+On extracted parasitics the script gives the block 10.5 ps of setup at SS and 12.4 ps of hold at FF (run e2),
+against 10.7 and 12.4 ps on eco1. The hold of the old last registers' functional fan-out is unchanged. The
+estimates of the choice put the moved registers' functional setup at 139 to 162 ps, below the routed figures,
+because they lump the whole branch at the register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Path of the moved registers (run e2)
+     - Slack
+   * - Functional setup at SS
+     - 149 to 210 ps
+   * - Hold at FF of the joined neighbours
+     - 27.2 to 34.6 ps
+   * - Hold at FF from the old end into the moved register
+     - 46.5 to 72.1 ps
+   * - Hold at FF from the moved register to ``scan_out``
+     - 92.2 to 113.7 ps
+
+Sign-off
+--------
+
+eco2 is signed off with ``signoff/mistley_tme_eco2.toml``, which includes the locked limits of the specification
+(``signoff/mistley_tme_eco2.limits.toml``, the same as the base's). Its design file is ``eco/design.json``, the
+change 1 revision, and its synthesized netlist is eco1's synthesis. ``[frozen]`` starts at the eco1 database and
+keeps the ports, pins, pin order, outline, placement, base layers and clock tree, with V6 and M7 as held layers. It
+does not keep ``logic``, because sign-off's logic comparison reads every rewired scan input as a changed input of
+its cell. M1 is not held either, because the new V1 vias of the rerouted nets carry M1 landing pads at the pins.
+Equivalence compares eco2 with the synthesized change 1 revision with ``scan_en`` held low, as the common settings
+declare for the inserted scan ports.
+
+``make views`` writes every view of eco2, the chain order among them. The LEF, both Liberty views and the chain
+order are committed under ``views/`` and compared by the rebuilt check, and eco1's views move to ``views/eco1/``.
+The ``clk`` to ``scan_out`` arcs of the changed chains now start at the moved registers, so the Liberty views
+change, and ``scripts/check_views.py`` holds them to the port budgets. ``make signoff`` builds and signs off four
+configurations (base, recovered, eco1 and eco2).
+
+Tests
+-----
+
+The four-state reset simulation of the eco2 netlist must pass with no unknown output. ``make signoff`` fails on a
+four-state miss on eco2 whatever ``signoff/pending`` holds, and the pending row ``four-state-netlist`` names only
+base, recovered and eco1, the released databases that keep the miss. The scan shift simulation passes through all
+eight chains in the new order and traces each chain's length and sense from the netlist. The gate-level testbench
+runs on the eco2 netlist in sign-off.
+
+Before the real run, ``make eco2`` gives the script the six wrong picks of ``tests/eco2_bad_pick.txt`` (a lockup
+latch, chain 3's last register, a gated datapath register, a chain that needs no change, a missing name and an
+``axi_clk`` register), and the script must refuse them with "nothing was changed".

@@ -143,3 +143,12 @@ extracted parasitics.
      - 0
      - 0
      - 6,396 um2, 6,396 um2, 6,397 um2
+   * - e2
+     - 7952b76
+     - change 2 on the eco1 database, metal only, SIGNOFF PASS
+     - +10.5 ps
+     - 0
+     - +12.4 ps
+     - 0 (0 cells added, 15 nets routed)
+     - 0
+     - 6,397 um2

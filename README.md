@@ -2,37 +2,36 @@
 
 Mistley-TME is the telescopic motion-estimation engine of a broadcast HEVC encoder, built as one flat ASAP7 hard
 macro, `mistley_tme`, at 1.0625 GHz (941 ps at SS) with 13 SAD engines and six SRAM macros. The database is
-leakage-recovered to the specification's Vt mix, and change 1 (`STATUS[3]`, `start_ignored`) is made on it as an
-ECO. The hand-off is that eco1 database. Run e1 (commit 5eb98fe) gives **SIGNOFF PASS** from the machine's
-`signoff` command on the eco1 database, and on the base and recovered databases rebuilt from the released RTL.
-**Release 1.2 is commit 6fe06da**: a `make signoff` from a clean checkout of it built all three databases and
-signed each off (section Release 1.2). Later commits change only this README and the run records.
+leakage-recovered to the specification's Vt mix. Change 1 (`STATUS[3]`, `start_ignored`) is made on it as an ECO,
+and change 2 (known scan outputs after reset) as a metal-only ECO on that. The hand-off is the eco2 database. Run
+e2 (commit 7952b76) gives **SIGNOFF PASS** from the machine's `signoff` command on eco2. Release 1.2 (commit
+6fe06da, the eco1 database) is the last declared release; release 1.3 with change 2 is being signed off (section
+Release 1.3).
 
-![routed layout of the eco1 database, run e1](runs/e1/final.png)
+![routed layout of the eco2 database, run e2](runs/e2/final.png)
 
-| target | specification | measured on the eco1 database | run |
+| target | specification | measured on the eco2 database | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 28 ps uncertainty | 941 ps met | +10.7 ps (func), +4,561 ps (shift at 10 ns) | e1, 5eb98fe |
-| hold at FF, 8 ps uncertainty | met | +12.4 ps in both modes | e1, 5eb98fe |
-| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 1.97%, LVT 2.93%, RVT 39.06%, SRAM flavour 56.04% | e1, 5eb98fe |
-| leakage | recovered as far as slack allows | standard cells 12.3 uW at TT (33.0 before recovery), 104.3 uW at SS (243.9 before) | e1, 5eb98fe |
-| cells | about 50,000 placed (the locked ceiling of 100,000 is twice the plan) | 42,505 placed standard cells (6,397 um2), 39,009 after synthesis, 6 SRAMs, `ENGINES` = 13 | e1, 5eb98fe |
-| outline | 53% utilization in a 2:1 core, die at most 25,965 um2 | die 226.80 x 114.48 um (25,964 um2), core 224.64 x 112.32 um, 54.8% with macros | e1, 5eb98fe |
-| static IR drop | at most 3% per rail | 0.75% (5.3 mV), fed at the 189 M7 points of each rail under the top's M8 grid | e1, 5eb98fe |
-| routing and DRC | clean, signals on M1 to M7 | 0 router-rule violations, 0 DRC errors, nothing on M8 or M9 | e1, 5eb98fe |
-| slew and load at SS | Liberty limits (320 ps, 23.04 fF) | worst 267.6 ps and 12.61 fF | e1, 5eb98fe |
-| clock trees | axi_clk within 30 ps of clk, SRAMs on an early tap | clk 323.1 ps mean, 47.8 ps skew at SS; axi_clk -2.5 ps at SS and -22.0 ps at FF from clk; SRAM leads in band at both corners, SRAM input hold at least 31.9 ps at FF | e1, 5eb98fe |
-| clock pin slew at TT | at most 60 ps | 54.1 ps | e1, 5eb98fe |
-| scan | 8 chains within 5%, lockup latch between domains | 778 or 779 registers a chain, 1 lockup latch, shift simulation passes on the final netlist | e1, 5eb98fe |
+| setup at SS, 5% OCV, 28 ps uncertainty | 941 ps met | +10.5 ps (func), +4,561 ps (shift at 10 ns) | e2, 7952b76 |
+| hold at FF, 8 ps uncertainty | met | +12.4 ps in both modes | e2, 7952b76 |
+| Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 1.97%, LVT 2.93%, RVT 39.06%, SRAM flavour 56.04% | e2, 7952b76 |
+| leakage | recovered as far as slack allows | standard cells 12.3 uW at TT (33.0 before recovery), 104.3 uW at SS (243.9 before) | e2, 7952b76 |
+| cells | about 50,000 placed (the locked ceiling of 100,000 is twice the plan) | 42,505 placed standard cells (6,397 um2), 39,009 after synthesis, 6 SRAMs, `ENGINES` = 13 | e2, 7952b76 |
+| outline | 53% utilization in a 2:1 core, die at most 25,965 um2 | die 226.80 x 114.48 um (25,964 um2), core 224.64 x 112.32 um, 54.8% with macros | e2, 7952b76 |
+| static IR drop | at most 3% per rail | 0.75% (5.3 mV), fed at the 189 M7 points of each rail under the top's M8 grid | e2, 7952b76 |
+| routing and DRC | clean, signals on M1 to M7 | 0 router-rule violations, 0 DRC errors, nothing on M8 or M9 | e2, 7952b76 |
+| slew and load at SS | Liberty limits (320 ps, 23.04 fF) | worst 267.7 ps and 12.61 fF | e2, 7952b76 |
+| clock trees | axi_clk within 30 ps of clk, SRAMs on an early tap | clk 323.1 ps mean, 47.8 ps skew at SS; axi_clk -2.4 ps at SS and -21.9 ps at FF from clk; SRAM leads in band at both corners, SRAM input hold at least 31.9 ps at FF | e2, 7952b76 |
+| clock pin slew at TT | at most 60 ps | 54.1 ps | e2, 7952b76 |
+| scan | 8 chains within 5%, lockup latch between domains, known outputs after reset | 773 to 780 registers a chain (0.9%), 1 lockup latch, every chain ends on a register with a reset; shift and four-state simulations pass on the final netlist | e2, 7952b76 |
 | cycles per hop | at most 150 | 145.78 | bench workload |
 | hop turnaround | at most 11 cycles | 9 | bench workload |
-| coverage, mutants | 90% lines and branches | 99.74% lines, 99.46% branches, 29 of 30 mutants and 18 of 20 control mutants caught (change 1 revision) | e1 sign-off |
+| coverage, mutants | 90% lines and branches | 99.74% lines, 99.46% branches, 29 of 30 mutants and 18 of 20 control mutants caught (change 1 revision) | e2 sign-off |
 
 Power at the sustained workload is 68.95 mW at the typical corner, from sign-off's power check. Figures through the
 SRAMs rest on the fakeram models' typical-only views with a 10% derate, and their power on the specification's
 figures, so SRAM timing, power, leakage and IR drop are estimates. The run records in `runs/` give the history
-from the first placement (p2) to r7 and the change (e1), and `runs/e1.rst` compares eco1 with the recovered
-database.
+from the first placement (p2) to r7 and the changes (e1, e2), and `runs/e2.rst` compares eco2 with eco1.
 
 ## Change 1
 
@@ -49,6 +48,32 @@ moved, joined the new register to a `clk` leaf and stitched it into a `clk` chai
 and new nets, on M2 to M4, with 0 router violations. M5 to M7 and their vias are as released. Sign-off's `frozen`
 check holds ports, pins, pin order, outline, placement, the clock tree (the new register excepted) and V4 to M7
 against the recovered database, and `equiv` proves eco1 equal to the synthesized change 1 revision.
+
+## Change 2
+
+In functional mode each `scan_out` bit shows the last register of its chain. On the released stitch chains 0 to
+2 end on SAD-engine datapath registers and chains 6 and 7 on row-port skid registers, none with a reset, so the
+four-state simulation of the routed netlists read `scan_out[2:0]` unknown after reset. After change 2 every chain
+ends on a register with a reset, and every `scan_out` bit reads a known value after a reset of both domains (its
+value is otherwise unspecified, and the top must not use it). No function, port, cell or port budget changes.
+
+`make eco2` runs `eco/eco2.tcl` on the eco1 database. For each of the five chains it moves one `clk` register with
+a synchronous reset from chain 3, west of the window SRAM column, to the chain's end: three nets a chain, fifteen
+in all, no cell added, removed, resized or moved, fill included. It judges six candidates a chain on functional
+setup with the new branch, slew and load, and the three new scan paths, and prints each with its figures, and it
+is seen to refuse the wrong picks of `tests/eco2_bad_pick.txt` on each run. Only the fifteen nets are routed. The
+end nets of chains 0 and 1 cross the column on M6, so M2 to M6 and V1 to V5 changed while V6 and M7 are held
+(run record e2). Sign-off's `frozen` check holds ports, pins, pin order, outline, placement, base layers, the clock
+tree, V6 and M7 against eco1 with 0 cells added, removed, resized or moved, and `equiv` proves eco2 equal to the
+synthesized change 1 revision. The chain lengths are now 780, 779, 779, 773, 779, 778, 779 and 779, so the sense
+at `scan_out` of chains 0, 1, 2, 3, 6 and 7 flipped. `views/mistley_tme_scan_chains.txt` gives the new order with
+every cell's sense, for the top's pattern generation.
+
+## Release 1.3
+
+Release 1.3 is to be release 1.2 with change 2, handed off as the eco2 database and its views. It is declared once
+`signoff run --release` has passed on the four databases and a `make signoff` from a clean checkout has signed off
+all four configurations with every own check.
 
 ## Release 1.2
 
@@ -90,14 +115,14 @@ input hold of 15.2 ps against the 17 ps aim).
 ## Hand-off
 
 `make views` writes the GDS, LEF, Liberty at SS and at FF (each in a session with only its corner loaded, without
-the input driver), the netlist, the SPEF and the SDC of each mode of the eco1 database into `build/views/eco1`
-(`VIEWS_VARIANT=NAME` for another database). The LEF and both Liberty views are committed in `views/`, with the
-Vt-mix reports of the base and recovered databases, and sign-off's `rebuilt` check holds them equal to every
-rebuild. The LEF is release 1.1's; the Liberty views differ by the new cells' area and by the `s_axi_araddr` and
-ready-output arcs that the change moves (run record e1). `scripts/check_views.py` checks the LEF's pins against the
-floorplan and the Liberty's port timing against the port budgets. The integration notes (`doc/integration.rst`)
-give the outline, pins, power, clocking with its 10 ps pin skew limit, what the views leave out, the Vt mix and
-leakage, and the change list of change 1.
+the input driver), the netlist, the SPEF, the SDC of each mode and the scan chain order of the eco2 database into
+`build/views/eco2` (`VIEWS_VARIANT=NAME` for another database). The LEF, both Liberty views and the chain order are
+committed in `views/`, with the Vt-mix reports of the base and recovered databases, and sign-off's `rebuilt` check
+holds them equal to every rebuild; `views/eco1/` keeps eco1's LEF and Liberty. The LEF is release 1.1's. The
+Liberty views differ from eco1's by the `clk` to `scan_out` arcs of the changed chains (run record e2).
+`scripts/check_views.py` checks the LEF's pins against the floorplan and the Liberty's port timing against the
+port budgets. The integration notes (`doc/integration.rst`) give the outline, pins, power, clocking with its 10 ps
+pin skew limit, what the views leave out, the Vt mix and leakage, and the change lists of changes 1 and 2.
 
 ## RTL freeze
 
@@ -120,6 +145,10 @@ Closed:
 - change 1 as an ECO on the recovered database (`make eco1`), with its specification, RTL and bench revision, its
   own sign-off configuration and `[frozen]` table, the hand-off views from eco1 and run record e1;
 - release 1.2 at commit 6fe06da, with SIGNOFF PASS on the three configurations from a clean checkout;
+- change 2 as a metal-only ECO on the eco1 database (`make eco2`), with its specification, its own sign-off
+  configuration and `[frozen]` table (0 cells added, removed, resized or moved), the hand-off views and chain order
+  from eco2 and run record e2, in which eco2 ended SIGNOFF PASS and every own check on eco2 passed, the four-state
+  simulation of the eco2 netlist among them;
 - in run e1, SIGNOFF PASS on the base and recovered databases rebuilt from the released RTL and on eco1 (the last
   in a run with `--record`, which wrote eco1's rows of `runs/signoff.csv`), and every own check on eco1 passed:
   four-state reset on the change 1 RTL, scan shift with the lengthened chain, Vt mix, the clock report at SS and
@@ -129,14 +158,17 @@ Closed:
   (plan, section Power grid). On the recovered database it reads 3.36% on VDD and 3.31% on VSS of 0.7 V at 113 mW.
 
 Open:
-- The four-state reset simulation of a routed netlist (`make four-state-netlist`) fails on every database since
-  release 1.1: `scan_out[2:0]` reads unknown with `scan_en` low, because three scan chains end on datapath registers
-  without reset. It is listed in `signoff/pending`; the RTL ties `scan_out` to 0 and never shows it.
+- Release 1.3 is not declared yet: the clean-checkout `make signoff` of the four configurations has not run.
+- The four-state reset simulation of the released netlists (base, recovered and eco1, releases 1.1 and 1.2) reads
+  `scan_out[2:0]` unknown with `scan_en` low, because three scan chains end on datapath registers without reset.
+  It is listed in `signoff/pending` under those three names, and change 2 fixes it on eco2; a miss on eco2 fails.
+- The chain view's sense of single cells is not checked by a simulation; the shift simulation checks each chain
+  end to end.
 - Change 1 moves some port timing, though every arc stays within its budget: `s_axi_araddr` setup up to 37.4 ps and
   hold up to 32.1 ps later at SS, and the ready outputs 7.9 ps later at SS (run record e1).
 - `u_field_sram1`'s SRAM lead at SS is 45.4 ps, 5.4 ps inside its band of 60 +- 20, because the delay buffer
   that trims the lead takes about 24 ps at a step.
-- axi_clk runs 22.0 ps ahead of clk at FF, inside the 30 ps limit.
+- axi_clk runs 21.9 ps ahead of clk at FF on eco2, inside the 30 ps limit.
 - The clock pin slew at TT is 54.1 ps of the 60 ps limit.
 - The GDS holds empty fakeram cells, because the kit has no layout for them, and every SRAM figure is an estimate.
 
@@ -152,14 +184,17 @@ about 50,000.
 | `make final` | synthesis to GDS of the base database in `build/flow`, each stage redone only when its inputs' content changes |
 | `make recover` | the leakage-recovered database and its GDS, from the base |
 | `make eco1` | change 1 on the recovered database, and its GDS (after `make eco1-synth`, the synthesized change 1 revision) |
-| `make views [VIEWS_VARIANT=NAME]` | the hand-off views of eco1, or of another database, in `build/views/NAME` |
+| `make eco2` | change 2 on the eco1 database, and its GDS |
+| `make views [VIEWS_VARIANT=NAME]` | the hand-off views of eco2, or of another database, in `build/views/NAME` |
 | `make vt-mix-reports` | the Vt mix and leakage before and after recovery, in `build/reports` |
 | `make own-checks OWN_VARIANT=NAME` | four-state reset, scan shift, Vt mix, clock trees and floorplan on a database |
-| `make four-state-netlist OWN_VARIANT=NAME` | four-state reset simulation of a database's netlist |
+| `make four-state-netlist OWN_VARIANT=NAME` | four-state reset simulation of a database's netlist (`FOUR_STATE_STRICT=1` fails any miss) |
 | `make ir-margin IR_VARIANT=NAME` | static IR drop at SS with the default activity, at sign-off's feed points |
-| `make signoff` | all of the above for the three databases, then the full sign-off of the three configurations |
+| `make signoff` | all of the above for the four databases, then the full sign-off of the four configurations |
 
-Every flow run pins its thread count (`THREADS`, default 8), so a rebuild repeats its results exactly.
+Every flow run pins its thread count (`THREADS`, default 8), so a rebuild repeats its results exactly. The flow
+stages of `make signoff` run one at a time at `THREADS` threads, and its four sign-offs run side by side at
+`SIGNOFF_JOBS` jobs each (default 3), 12 in all, within the machine's 15 cores.
 
 ## Tools
 
