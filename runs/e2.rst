@@ -420,9 +420,26 @@ On the extracted parasitics of the routed database, with the flow's constraints 
 
 The worst path through each moved register's QN is now its own path to ``scan_out`` in functional mode (470 ps
 output budget), 148.5 to 210.4 ps, and its functional paths have more. The old last registers keep their QN nets,
-because the repeaters that carried them to the port now carry them to the moved registers. The script also prints
-setup and hold from the driver of each of the fifteen nets; the tightest is 27.2 ps of hold on ``_01988_`` (chain
-2's join), and the others are in the stage's log.
+because the repeaters that carried them to the port now carry them to the moved registers. The worst setup at SS
+and hold at FF through the driver of each of the fifteen nets, functional and scan paths together::
+
+    eco2: chain 0 net _02943_ from u_picture_control.fallback_count\[29\]$_SDFFE_PP0P_/QN: setup 519.9 ps at SS, hold 31.6 ps at FF
+    eco2: chain 0 net _02944_ from u_picture_control.fallback_count\[30\]$_SDFFE_PP0P_/QN: setup 210.4 ps at SS, hold 69.9 ps at FF
+    eco2: chain 0 net net9302 from wire9303/Y: setup 567.1 ps at SS, hold 59.0 ps at FF
+    eco2: chain 1 net _02880_ from u_picture_control.hop_count\[26\]$_SDFFE_PP0P_/QN: setup 491.3 ps at SS, hold 30.4 ps at FF
+    eco2: chain 1 net _02941_ from u_picture_control.fallback_count\[27\]$_SDFFE_PP0P_/QN: setup 193.4 ps at SS, hold 74.0 ps at FF
+    eco2: chain 1 net net9300 from wire9301/Y: setup 586.6 ps at SS, hold 48.8 ps at FF
+    eco2: chain 2 net _01988_ from u_picture_control.hop_count\[31\]$_SDFFE_PP0P_/QN: setup 538.7 ps at SS, hold 27.2 ps at FF
+    eco2: chain 2 net _02883_ from u_picture_control.hop_count\[29\]$_SDFFE_PP0P_/QN: setup 148.5 ps at SS, hold 82.0 ps at FF
+    eco2: chain 2 net net6439 from wire6440/Y: setup 592.1 ps at SS, hold 46.5 ps at FF
+    eco2: chain 6 net _02878_ from u_picture_control.hop_count\[24\]$_SDFFE_PP0P_/QN: setup 473.2 ps at SS, hold 34.6 ps at FF
+    eco2: chain 6 net _02879_ from u_picture_control.hop_count\[25\]$_SDFFE_PP0P_/QN: setup 185.4 ps at SS, hold 76.2 ps at FF
+    eco2: chain 6 net net6444 from wire6445/Y: setup 640.3 ps at SS, hold 61.7 ps at FF
+    eco2: chain 7 net _02884_ from u_picture_control.hop_count\[30\]$_SDFFE_PP0P_/QN: setup 488.4 ps at SS, hold 29.2 ps at FF
+    eco2: chain 7 net _01989_ from u_picture_control.block_count\[31\]$_SDFFE_PP0P_/QN: setup 162.9 ps at SS, hold 72.7 ps at FF
+    eco2: chain 7 net net6441 from wire6442/Y: setup 620.4 ps at SS, hold 72.1 ps at FF
+
+The tightest is 27.2 ps of hold on ``_01988_``, chain 2's join, a scan path.
 
 The first ``make eco2`` judged the candidates in the same session that then routed and timed the change. Its
 lumped trial loads (``set_load``, which has no undo) stayed on the fifteen nets and stood in for their routed

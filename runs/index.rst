@@ -152,3 +152,12 @@ extracted parasitics.
      - 0 (0 cells added, 15 nets routed)
      - 0
      - 6,397 um2
+   * - release 1.3
+     - 2cfface
+     - ``make signoff`` from a clean checkout: base, recovered, eco1 and eco2 from synthesis, SIGNOFF PASS on each
+     - +16.0 ps, +13.9 ps, +10.7 ps, +10.5 ps
+     - 0
+     - +9.6 ps, +12.3 ps, +12.4 ps, +12.4 ps
+     - 0
+     - 0
+     - 6,396 um2, 6,396 um2, 6,397 um2, 6,397 um2

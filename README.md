@@ -4,9 +4,9 @@ Mistley-TME is the telescopic motion-estimation engine of a broadcast HEVC encod
 macro, `mistley_tme`, at 1.0625 GHz (941 ps at SS) with 13 SAD engines and six SRAM macros. The database is
 leakage-recovered to the specification's Vt mix. Change 1 (`STATUS[3]`, `start_ignored`) is made on it as an ECO,
 and change 2 (known scan outputs after reset) as a metal-only ECO on that. The hand-off is the eco2 database. Run
-e2 (commit 7952b76) gives **SIGNOFF PASS** from the machine's `signoff` command on eco2. Release 1.2 (commit
-6fe06da, the eco1 database) is the last declared release; release 1.3 with change 2 is being signed off (section
-Release 1.3).
+e2 (commit 7952b76) gives **SIGNOFF PASS** from the machine's `signoff` command on eco2. **Release 1.3 is
+commit 2cfface**: a `make signoff` from a clean checkout of it built all four databases, signed each off and passed
+every own check (section Release 1.3). Later commits change only this README and the run records.
 
 ![routed layout of the eco2 database, run e2](runs/e2/final.png)
 
@@ -71,9 +71,24 @@ every cell's sense, for the top's pattern generation.
 
 ## Release 1.3
 
-Release 1.3 is to be release 1.2 with change 2, handed off as the eco2 database and its views. It is declared once
-`signoff run --release` has passed on the four databases and a `make signoff` from a clean checkout has signed off
-all four configurations with every own check.
+Release 1.3 is commit 2cfface (local tag `release-1.3`): release 1.2 with change 2, handed off as the eco2
+database and its views.
+- `signoff run --release` on the four databases of runs e1 and e2 gave SIGNOFF PASS on each: 29 checks passed on
+  the base, 31 on the recovered, 31 on the eco1 and 31 on the eco2 database, with `lock` and `record` passing.
+- `make signoff THREADS=8` was run from a clean checkout of 2cfface with an empty build folder and an empty
+  environment, without `--record`, in 2 hours 27 minutes. It built the four databases from synthesis with their
+  GDS and views, the Vt-mix reports, the own checks and the four-state netlist simulation on each, and signed off
+  the four configurations side by side at 3 jobs each. It ended "the four configurations and the own checks
+  passed".
+- All four ended SIGNOFF PASS (28, 30, 30 and 30 checks passed). `lock` was not applicable, since that checkout lay
+  outside the workspace that holds the locked limits; `record` passed its 16 figures in each configuration.
+- Every sign-off figure equals the `--release` runs' exactly (the RTL simulation's run time aside), and so the
+  figures of this README. The eco2 stage's log equals run e2's, its DEF is byte-equal to e2's, and the rebuilt
+  views and chain order are byte-equal to the committed ones.
+- The four-state simulation of the eco2 netlist passed; those of base, recovered and eco1 failed as listed in
+  `signoff/pending`.
+
+The record is `runs/release_1_3.rst`.
 
 ## Release 1.2
 
@@ -145,6 +160,7 @@ Closed:
 - change 1 as an ECO on the recovered database (`make eco1`), with its specification, RTL and bench revision, its
   own sign-off configuration and `[frozen]` table, the hand-off views from eco1 and run record e1;
 - release 1.2 at commit 6fe06da, with SIGNOFF PASS on the three configurations from a clean checkout;
+- release 1.3 at commit 2cfface, with SIGNOFF PASS on the four configurations from a clean checkout;
 - change 2 as a metal-only ECO on the eco1 database (`make eco2`), with its specification, its own sign-off
   configuration and `[frozen]` table (0 cells added, removed, resized or moved), the hand-off views and chain order
   from eco2 and run record e2, in which eco2 ended SIGNOFF PASS and every own check on eco2 passed, the four-state
@@ -158,7 +174,6 @@ Closed:
   (plan, section Power grid). On the recovered database it reads 3.36% on VDD and 3.31% on VSS of 0.7 V at 113 mW.
 
 Open:
-- Release 1.3 is not declared yet: the clean-checkout `make signoff` of the four configurations has not run.
 - The four-state reset simulation of the released netlists (base, recovered and eco1, releases 1.1 and 1.2) reads
   `scan_out[2:0]` unknown with `scan_en` low, because three scan chains end on datapath registers without reset.
   It is listed in `signoff/pending` under those three names, and change 2 fixes it on eco2; a miss on eco2 fails.
