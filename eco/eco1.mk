@@ -40,7 +40,8 @@ ECO1_STAMPS = $(FLOW_WORK)/stamps/$(ECO1_VARIANT)
 ECO1_PATCH = $(FLOW_PROJECT)/eco/eco1_patch.v
 ECO1_BAD_PATCH = $(FLOW_PROJECT)/tests/eco1_bad_patch.v
 ECO1_INPUTS = $(addprefix $(RECOVER_RESULTS)/,6_final.odb 6_final.spef 6_final.sdc) $(ECO1_STAMPS)/synth.done \
-    $(FLOW_PROJECT)/eco/eco1.tcl $(ECO1_PATCH) $(ECO1_BAD_PATCH) $(FLOW_PROJECT)/constraints/func.sdc
+    $(FLOW_PROJECT)/eco/eco1.tcl $(FLOW_PROJECT)/eco/eco_common.tcl $(ECO1_PATCH) $(ECO1_BAD_PATCH) \
+    $(FLOW_PROJECT)/constraints/func.sdc
 ECO1_RUN = openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(FLOW_PROJECT)/eco/eco1.tcl
 
 ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

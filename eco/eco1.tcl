@@ -1,21 +1,15 @@
 # Change 1 ECO on the recovered database
 
-proc fail_now {message} {
-    puts "eco1: FAIL $message"
-    exit 1
-}
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+# Take the shared procedures, whose messages start with eco1
+set ::eco_prefix eco1
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $project_root eco eco_common.tcl]
+
 foreach name {ECO_START_ODB ECO_PATCH ECO_OUT_DIR} {
     if {[setting $name ""] eq ""} {
         fail_now "set $name"
     }
 }
-set project_root [file normalize [file join [file dirname [info script]] ..]]
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
 set platform_dir [file join $flow_home platforms asap7]
 set library_dir [file join $platform_dir lib NLDM]
@@ -161,19 +155,6 @@ if {[setting ECO_CHECK_ONLY 0]} {
 
 # Read the Liberty of the setup and hold corners, the constraints on the built tree and the start's parasitics
 set suffix_of {SLVT SL LVT L RVT R SRAM SRAM}
-proc library_files {tag process} {
-    global library_dir
-    set files {}
-    # Take the same library releases as the platform, because some groups ship two
-    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-        set found [glob -nocomplain [file join $library_dir asap7sc7p5t_${group}_${tag}_${process}_nldm_$release.lib*]]
-        if {[llength $found] != 1} {
-            fail_now "expected one $group $tag $process library, found [llength $found]"
-        }
-        lappend files [lindex $found 0]
-    }
-    return $files
-}
 define_corners slow fast
 foreach {corner process} {slow SS fast FF} {
     foreach tag {SLVT LVT RVT SRAM} {
@@ -190,14 +171,6 @@ set ::clock_tree_built 1
 read_sdc [file join $project_root constraints func.sdc]
 foreach corner {slow fast} {
     read_spef -corner $corner $start_spef
-}
-
-# Convert a time property in the Liberty's units to ps
-proc to_ps {value} {
-    if {$value eq "" || $value eq "INF"} {
-        return 1e9
-    }
-    return [expr {$value * [sta::unit_scale time] * 1e12}]
 }
 
 # Report a net's worst setup slack at SS in ps
@@ -232,95 +205,9 @@ if {[llength $tight]} {
     fail_now "tapped nets with less than $tap_slack_ps ps of setup slack and loads other than buffers: [join $tight {, }]"
 }
 
-# Measure a net's routing: wire length in um on each metal layer and via count on each cut layer
-proc wire_by_layer {net} {
-    set wire [$net getWire]
-    set lengths [dict create]
-    if {$wire eq "NULL"} {
-        return $lengths
-    }
-    set dbu [[$net getBlock] getDbUnitsPerMicron]
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-                foreach box [$via getBoxes] {
-                    set layer [$box getTechLayer]
-                    if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
-                        dict incr lengths [$layer getName]
-                        break
-                    }
-                }
-            } else {
-                set layer [[$path_shape cget -layer] getName]
-                set length [expr {double(max([$shape getDX], [$shape getDY])) / $dbu}]
-                dict set lengths $layer [expr {([dict exists $lengths $layer] ? [dict get $lengths $layer] : 0) + $length}]
-            }
-        }
-    }
-    return $lengths
-}
-proc format_layers {lengths} {
-    set text {}
-    foreach layer [lsort [dict keys $lengths]] {
-        set value [dict get $lengths $layer]
-        lappend text [expr {[string match V* $layer] ? "$layer $value" : [format "%s %.2f" $layer $value]}]
-    }
-    return [expr {[llength $text] ? [join $text ", "] : "no wire"}]
-}
-
-# Trace a clock pin back through buffers and inverters to its port; a clock gate on the way gives ""
-proc clock_root {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
-        set ports [$net getBTerms]
-        if {[llength $ports]} {
-            return [[lindex $ports 0] getName]
-        }
-        set driver ""
-        foreach pin [$net getITerms] {
-            if {[$pin getIoType] eq "OUTPUT"} {
-                set driver [$pin getInst]
-            }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
-            return ""
-        }
-        set net "NULL"
-        foreach pin [$driver getITerms] {
-            if {[$pin getIoType] eq "INPUT" && [[$pin getMTerm] getSigType] in {SIGNAL CLOCK}} {
-                set net [$pin getNet]
-            }
-        }
-    }
-    return ""
-}
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 # Record the routing of every net that the change touches, before it changes
 set changed_nets [dict create]
 set dirty {}
-proc note_changed {net} {
-    global changed_nets dirty
-    set name [$net getName]
-    if {![dict exists $changed_nets $name]} {
-        dict set changed_nets $name [wire_by_layer $net]
-    }
-    if {$name ni $dirty} {
-        lappend dirty $name
-    }
-}
 foreach name $tapped {
     note_changed [$block findNet $name]
 }
@@ -657,158 +544,10 @@ foreach inst $added {
 }
 
 # Route only the changed nets, with every other wire held
-# The global route gives guides to the nets that the change touched, and their old wires go. Every other net is held
-# as fixed shapes, so the detailed router routes the changed nets alone.
-proc route_changed {label} {
-    global dirty block out_dir changed_nets new_nets
-    foreach name $dirty {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    set dirty {}
-    global_route -end_incremental -allow_congestion
-    reset_pin_access
-    set held [hold_released_nets [concat [dict keys $changed_nets] $new_nets]]
-    set report [file join $out_dir eco1_${label}_drc.rpt]
-    detailed_route -verbose 1 -output_drc $report
-    set markers [drt::detailed_route_num_drvs]
-    release_held_nets $held
-    return [count_markers $label $report $markers]
-}
-
-# Drop the stored pin access, so that the router finds it again for every cell
-# Recovery swapped masters, which leaves those cells without access next to cells that keep the flow's, and the
-# router fails when it writes access back into such a mixed store.
-proc reset_pin_access {} {
-    set block [ord::get_db_block]
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters [[$inst getMaster] getName] [$inst getMaster]
-        $inst setPinAccessIdx -1
-    }
-    dict for {name master} $masters {
-        foreach mterm [$master getMTerms] {
-            foreach mpin [$mterm getMPins] {
-                for {set index 0} {$index < 16} {incr index} {
-                    $mpin clearPinAccess $index
-                }
-            }
-        }
-    }
-    foreach point [$block getAccessPoints] {
-        odb::dbAccessPoint_destroy $point
-    }
-}
-
-# Hold every released net as fixed shapes while the router works
-# Each net becomes special for the route, with a copy of its wire as special wiring. The router takes special nets
-# as obstacles only and neither reroutes them nor looks for access to their pins. Read as its own, the released
-# wiring gets markers in the router's first pass (113 on the recovered database with no change made), which its later
-# passes then rip up, and they stop on pins that have no access. Segments are copied as stripes,
-# whose ends the router does not extend. Their own wires are detached for the route and attached again after it,
-# because a route with them attached left those nets without wires. Their global-route guides, which only a
-# reroute would use, are dropped.
-set held_wires [dict create]
-proc hold_released_nets {own} {
-    set block [ord::get_db_block]
-    set held {}
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getName] in $own} continue
-        $net setSpecial
-        $net clearGuides
-        lappend held $net
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set swire [odb::dbSWire_create $net ROUTED]
-        dict set ::held_wires [$net getName] $wire
-        set paths [odb::dbWirePathItr]
-        $paths begin $wire
-        while {[$paths getNextPath $path]} {
-            while {[$paths getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-                    set point [$path_shape cget -point]
-                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-                } else {
-                    odb::dbSBox_create $swire [$path_shape cget -layer] [$shape xMin] [$shape yMin] [$shape xMax] \
-                        [$shape yMax] STRIPE
-                }
-            }
-        }
-        $wire detach
-    }
-    puts "eco1: [llength $held] released nets held as fixed shapes"
-    return $held
-}
-proc release_held_nets {held} {
-    foreach net $held {
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
-        }
-        $net clearSpecial
-        if {[dict exists $::held_wires [$net getName]]} {
-            if {[$net getWire] ne "NULL"} {
-                fail_now "the router wired the held net [$net getName]"
-            }
-            [dict get $::held_wires [$net getName]] attach $net
-        }
-    }
-    set ::held_wires [dict create]
-}
-
-# Count the router's markers on the change's nets and cells, apart from any elsewhere
-proc count_markers {label report markers} {
-    global changed_nets new_nets added
-    if {![file exists $report]} {
-        fail_now "$label: the router wrote no marker report $report"
-    }
-    set own [concat [dict keys $changed_nets] $new_nets]
-    foreach inst $added {
-        lappend own [$inst getName]
-    }
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    set total 0
-    set ours 0
-    foreach block [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
-        incr total
-        set sources [lindex [regexp -inline -line {srcs:(.*)$} $block] 1]
-        foreach source $sources {
-            regsub {^(net|inst|iterm|bterm|pin):} $source {} name
-            set name [lindex [split $name /] 0]
-            if {$name in $own} {
-                incr ours
-                puts "eco1: $label: marker on the change: [string trim [lindex [split $block \n] 0]] [string trim $sources]"
-                break
-            }
-        }
-    }
-    if {$total != $markers} {
-        fail_now "$label: the router counts $markers markers, its report holds $total"
-    }
-    puts "eco1: $label: the detailed router leaves $ours violations on the change's nets and cells,\
-        and marks [expr {$total - $ours}] places on nets that the change leaves alone"
-    return $ours
-}
 set violations [route_changed route]
 
-# Extract and read the parasitics for each corner
+# Name the extraction corner
 define_process_corner -ext_model_index 0 X
-proc extract {} {
-    global platform_dir out_dir
-    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-    set spef [file join $out_dir 6_final.spef]
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
 
 # Time the new cells' endpoints: setup at SS and hold at FF in ps
 proc endpoint_slacks {pins} {
@@ -835,15 +574,6 @@ proc new_endpoints {} {
         }
     }
     return [lsort -unique $pins]
-}
-proc block_figures {} {
-    set slow [sta::find_scene slow]
-    set fast [sta::find_scene fast]
-    return [dict create \
-        setup [expr {[sta::worst_slack_scene $slow max] * 1e12}] \
-        hold [expr {[sta::worst_slack_scene $fast min] * 1e12}] \
-        slew [sta::max_slew_violation_count] \
-        capacitance [sta::max_capacitance_violation_count]]
 }
 
 if {$violations != 0} {

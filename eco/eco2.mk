@@ -8,7 +8,8 @@ ECO2_LOGS = $(FLOW_WORK)/logs/asap7/mistley_tme/$(ECO2_VARIANT)
 ECO2_STAMPS = $(FLOW_WORK)/stamps/$(ECO2_VARIANT)
 ECO2_BAD_PICK = $(FLOW_PROJECT)/tests/eco2_bad_pick.txt
 ECO2_INPUTS = $(addprefix $(ECO1_RESULTS)/,6_final.odb 6_final.spef 6_final.sdc) \
-    $(FLOW_PROJECT)/eco/eco1.tcl $(FLOW_PROJECT)/eco/eco2.tcl $(ECO2_BAD_PICK) $(FLOW_PROJECT)/constraints/func.sdc
+    $(FLOW_PROJECT)/eco/eco1.tcl $(FLOW_PROJECT)/eco/eco2.tcl $(FLOW_PROJECT)/eco/eco_common.tcl $(ECO2_BAD_PICK) \
+    $(FLOW_PROJECT)/constraints/func.sdc
 ECO2_RUN = openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(FLOW_PROJECT)/eco/eco2.tcl
 ECO2_TRIES = 4
 

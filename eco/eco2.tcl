@@ -1,37 +1,9 @@
 # Change 2 ECO on the eco1 database
 
-proc fail_now {message} {
-    puts "eco2: FAIL $message"
-    exit 1
-}
-
-# Take the shared procs from change 1's script, which stays as released
-proc import_procs {file names} {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    set command ""
-    set found {}
-    foreach line [split $text \n] {
-        append command $line \n
-        if {![info complete $command]} continue
-        if {[regexp {^proc (\S+) } $command -> name] && $name in $names} {
-            uplevel #0 [string map {eco1 eco2} $command]
-            lappend found $name
-        }
-        set command ""
-    }
-    foreach name $names {
-        if {$name ni $found} {
-            fail_now "$file defines no proc $name"
-        }
-    }
-}
+# Take the shared procedures, whose messages start with eco2
+set ::eco_prefix eco2
 set project_root [file normalize [file join [file dirname [info script]] ..]]
-import_procs [file join $project_root eco eco1.tcl] {
-    setting library_files to_ps wire_by_layer format_layers clock_root center distance note_changed
-    route_changed reset_pin_access hold_released_nets release_held_nets count_markers extract block_figures
-}
+source [file join $project_root eco eco_common.tcl]
 
 foreach name {ECO_START_ODB ECO_OUT_DIR} {
     if {[setting $name ""] eq ""} {
