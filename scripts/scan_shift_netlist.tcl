@@ -86,6 +86,7 @@ proc driver_of {net} {
     return ""
 }
 
+set traced [dict create]
 set handle [open $out_dir/chains.svh w]
 puts $handle "// Chain lengths and inversions of [file tail $odb_file], written by scripts/scan_shift_netlist.tcl"
 set longest 0
@@ -129,6 +130,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set sense [expr {$inversions % 2 ? "inverting" : "not inverting"}]
     puts "scan_shift_netlist: chain $chain: $length registers, $latches latches, $sense"
+    dict set traced $chain [list $length $latches [expr {$inversions % 2}]]
     set longest [expr {max($longest, $length)}]
     puts $handle "`define CHAIN_LENGTH_$chain $length"
     puts $handle "`define CHAIN_INVERTS_$chain 1'b[expr {$inversions % 2}]"
@@ -140,3 +142,162 @@ if {$longest <= 0} {
 }
 puts $handle "`define CHAIN_LONGEST $longest"
 close $handle
+
+# Read the chain view for the register check, when one is given
+# A line that cannot be checked is counted as a problem rather than stopping here, so the end-to-end check still
+# runs and the testbench fails the register check with the count.
+if {[info exists ::env(SCAN_VIEW)]} {
+    set view_file $::env(SCAN_VIEW)
+    puts "scan_shift_netlist: reading the chain view $view_file"
+
+    # Name the instances as the view does
+    set by_name [dict create]
+    foreach inst [$block getInsts] {
+        dict set by_name [string map {\\ ""} [$inst getName]] $inst
+    }
+
+    # Parse the chain lines and the cell lines under them
+    set problems {}
+    set declared [dict create]
+    set seen [dict create]
+    set listed [dict create]
+    set elements {}
+    set chain -1
+    set line_number 0
+    set view [open $view_file]
+    while {[gets $view line] >= 0} {
+        incr line_number
+        if {[string match "#*" $line]} continue
+
+        if {[regexp {^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] cells (\d+) latches (\d+) out_sense (true|inverted)$} \
+                $line - chain in_bit out_bit cells latches out_sense]} {
+            if {$chain >= $chain_count || $in_bit != $chain || $out_bit != $chain || [dict exists $declared $chain]} {
+                lappend problems "line $line_number: chain $chain is out of range, repeated or on other ports"
+                set chain -1
+                continue
+            }
+            dict set declared $chain [list $cells $latches [expr {$out_sense eq "inverted"}]]
+            dict set seen $chain {0 0}
+            continue
+        }
+
+        if {![regexp {^(\d+) (\d+|-) (\S+) (\S+) (\S+) (true|inverted)$} $line - line_chain position name cell clock sense]} {
+            lappend problems "line $line_number is neither a chain line nor a cell line: $line"
+            continue
+        }
+        if {$line_chain != $chain} {
+            lappend problems "line $line_number: $name is not under the line of its chain $line_chain"
+            continue
+        }
+        lassign [dict get $seen $chain] cells_seen latches_seen
+        if {$position eq "-"} {
+            incr latches_seen
+        } else {
+            incr cells_seen
+        }
+        dict set seen $chain [list $cells_seen $latches_seen]
+        if {$position ne "-" && $position != $cells_seen} {
+            lappend problems "line $line_number: $name is at position $position, after $cells_seen cells"
+            continue
+        }
+        if {[dict exists $listed $name]} {
+            lappend problems "line $line_number: $name is listed twice"
+            continue
+        }
+        dict set listed $name 1
+        if {![dict exists $by_name $name]} {
+            lappend problems "line $line_number: $name is not in the netlist"
+            continue
+        }
+
+        # Check the cell type, which decides how the stored value is read
+        set inst [dict get $by_name $name]
+        set master [$inst getMaster]
+        if {[$master getName] ne $cell} {
+            lappend problems "line $line_number: $name is [$master getName] in the netlist, $cell in the view"
+            continue
+        }
+        set kind_ok [expr {$position eq "-" ? [regexp {^D[HL]L} $cell] : [string match SDF* $cell]}]
+        if {!$kind_ok} {
+            lappend problems "line $line_number: $name ($cell) is not a [expr {$position eq "-" ? "latch" : "scan cell"}]"
+            continue
+        }
+        set outputs {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+                lappend outputs [$mterm getName]
+            }
+        }
+        if {$outputs ni {Q QN}} {
+            lappend problems "line $line_number: $name ($cell) has outputs [join $outputs {, }], not one Q or QN"
+            continue
+        }
+
+        # Write one comparison for the testbench
+        # A latch holds the bit of the scan cell before it, because the clocks stop low after a whole cycle: a
+        # low-transparent latch then follows that cell, and a high-transparent one closed on that cell's new value.
+        if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $name]} {
+            set identifier $name
+        } else {
+            set identifier "\\$name "
+        }
+        lappend elements [format {compare_element(%d, %d, 1'b%d, "%s", 1'b%d, dut.%s.%s, 1'b%d);} $chain $cells_seen \
+            [expr {$position eq "-"}] $name [expr {$sense eq "inverted"}] $identifier $outputs [expr {$outputs eq "QN"}]]
+    }
+    close $view
+
+    # Hold the view's chains to the traced ones
+    set view_longest 0
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        if {![dict exists $declared $chain]} {
+            lappend problems "chain $chain has no chain line"
+            continue
+        }
+        lassign [dict get $declared $chain] cells latches out_inverted
+        lassign [dict get $seen $chain] cells_seen latches_seen
+        lassign [dict get $traced $chain] traced_length traced_latches traced_inverted
+        if {$cells != $cells_seen || $latches != $latches_seen} {
+            lappend problems "chain $chain: the chain line gives $cells cells and $latches latches,\
+                $cells_seen and $latches_seen are listed"
+        }
+        if {$cells_seen != $traced_length || $latches_seen != $traced_latches || $out_inverted != $traced_inverted} {
+            lappend problems "chain $chain: the view lists $cells_seen cells, $latches_seen latches,\
+                [expr {$out_inverted ? "inverted" : "true"}] at scan_out; the netlist traces $traced_length,\
+                $traced_latches, [expr {$traced_inverted ? "inverted" : "true"}]"
+        }
+        set view_longest [expr {max($view_longest, $cells_seen)}]
+    }
+
+    # Find the scan cells that the view leaves out
+    set unlisted {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $listed $name]} {
+            lappend unlisted $name
+        }
+    }
+    if {[llength $unlisted]} {
+        lappend problems "[llength $unlisted] scan cells of the netlist are not in the view, the first is\
+            [lindex $unlisted 0]"
+    }
+
+    # Report the first problems and write the comparisons
+    foreach problem [lrange $problems 0 9] {
+        puts "scan_shift_netlist: view problem: $problem"
+    }
+    if {[llength $problems] > 10} {
+        puts "scan_shift_netlist: view problem: [expr {[llength $problems] - 10}] more"
+    }
+    set handle [open $out_dir/view.svh w]
+    puts $handle "// Chain view [file tail $view_file] for the register check, written by scripts/scan_shift_netlist.tcl"
+    puts $handle "`define VIEW_FILE \"$view_file\""
+    puts $handle "`define VIEW_SHIFTS [expr {max($view_longest, 1)}]"
+    puts $handle "`define VIEW_ELEMENTS [llength $elements]"
+    puts $handle "`define VIEW_PROBLEMS [llength $problems]"
+    close $handle
+    set handle [open $out_dir/view_elements.svh w]
+    puts $handle [join $elements \n]
+    close $handle
+    puts "scan_shift_netlist: chain view: [llength $elements] registers and latches to compare,\
+        [llength $problems] problems"
+}

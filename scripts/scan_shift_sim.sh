@@ -3,6 +3,8 @@
 #
 # Usage: scripts/scan_shift_sim.sh [DATABASE]   (or SCAN_ODB=DATABASE)
 # The netlist, chain table and log go to SCAN_SIM_DIR (default build/scan_sim/NAME of the database).
+# SCAN_VIEW=FILE compares the registers with that chain view instead of the one written from the database.
+# Relative paths are taken from the top of the checkout.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -26,13 +28,31 @@ done
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 model_dir=$FLOW_HOME/platforms/asap7/verilog/stdcell
 out_dir=${SCAN_SIM_DIR:-build/scan_sim/$(basename "$database" .odb)}
+view=${SCAN_VIEW:-}
+if [[ -n "$view" && ! -f "$view" ]]; then
+    echo "scan_shift: FAIL, the chain view $view does not exist" >&2
+    exit 1
+fi
 rm -rf "$out_dir"
 mkdir -p "$out_dir"
+
+# Write the chain view of the same database unless one is given
+if [[ -z "$view" ]]; then
+    view=$out_dir/scan_chains.txt
+    echo "scan_shift: writing the chain view of $database"
+    SCAN_ODB=$database SCAN_CHAINS_FILE=$view \
+        openroad -threads 2 -no_init -no_splash -exit scripts/scan_chains.tcl > "$out_dir/scan_chains.log" 2>&1 || {
+        tail -20 "$out_dir/scan_chains.log"
+        echo "scan_shift: FAIL, the chain view could not be written" >&2
+        exit 1
+    }
+fi
+echo "scan_shift: registers are compared with the chain view $view"
 
 # Write the netlist and trace the chains
 echo "scan_shift: writing the netlist of $database"
 start=$SECONDS
-SCAN_ODB=$database SCAN_SIM_DIR=$out_dir SCAN_MODEL_DIR=$model_dir SRAM_MODEL_DIR=rtl/macros \
+SCAN_ODB=$database SCAN_SIM_DIR=$out_dir SCAN_MODEL_DIR=$model_dir SRAM_MODEL_DIR=rtl/macros SCAN_VIEW=$view \
     openroad -threads 2 -no_init -no_splash -exit scripts/scan_shift_netlist.tcl > "$out_dir/netlist.log" 2>&1 || {
     tail -20 "$out_dir/netlist.log"
     echo "scan_shift: FAIL, the netlist could not be written" >&2
@@ -56,7 +76,7 @@ if [[ $status -ne 0 ]]; then
 fi
 echo "scan_shift: compiled in $((SECONDS - start)) s"
 
-# Shift the pattern through every chain
+# Shift the pattern through every chain, then load every register and compare it with the view
 start=$SECONDS
 vvp -n "$out_dir/scan_shift.vvp" 2>&1 | tee "$out_dir/scan_shift.log" || true
 echo "scan_shift: simulated in $((SECONDS - start)) s"
@@ -65,8 +85,21 @@ if [[ -z "$summary" ]]; then
     echo "scan_shift: FAIL, the simulation gave no result" >&2
     exit 1
 fi
-if [[ "$summary" != "scan_shift: 8 passed, 0 failed" ]]; then
-    echo "scan_shift: FAIL" >&2
+view_summary=$(grep -E '^scan_shift: view: [0-9]+ compared, [0-9]+ mismatched, [0-9]+ not checked: (pass|FAIL)$' \
+    "$out_dir/scan_shift.log" || true)
+if [[ -z "$view_summary" ]]; then
+    echo "scan_shift: FAIL, the register check gave no result" >&2
     exit 1
 fi
-echo "scan_shift: PASS"
+failed=""
+if [[ "$summary" != "scan_shift: 8 passed, 0 failed" ]]; then
+    failed="$failed end-to-end"
+fi
+if [[ "$view_summary" != *": pass" ]]; then
+    failed="$failed registers"
+fi
+if [[ -n "$failed" ]]; then
+    echo "scan_shift: FAIL:$failed" >&2
+    exit 1
+fi
+echo "scan_shift: PASS, end to end and every register against $view"

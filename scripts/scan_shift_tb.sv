@@ -2,6 +2,7 @@
 
 `timescale 1ns/10ps
 `include "chains.svh"
+`include "view.svh"
 
 module scan_shift_tb;
 
@@ -41,7 +42,9 @@ module scan_shift_tb;
     .scan_out  (scan_out)
   );
 
-  always #5 scan_clock = ~scan_clock;
+  // Run the clock until the register check stops it low
+  bit clock_running = 1'b1;
+  always #5 scan_clock = clock_running & ~scan_clock;
 
   // Shift 0011 repeating, with five ones as a marker that fixes the count
   function automatic logic pattern(input int cycle);
@@ -72,6 +75,7 @@ module scan_shift_tb;
       end
       if (cycle % 200 == 0) begin
         $display("scan_shift: cycle %0d", cycle);
+        $fflush();
       end
     end
 
@@ -105,7 +109,114 @@ module scan_shift_tb;
       end
     end
     $display("scan_shift: %0d passed, %0d failed", passed, failed);
+
+    load_and_compare();
     $finish;
   end
+
+  // Register check against the chain view
+  localparam int SHIFTS = `VIEW_SHIFTS;
+  localparam int SHOWN = 10;
+
+  logic entered [CHAINS][SHIFTS + 1];
+  int compared = 0;
+  int mismatched = 0;
+  int chain_cells [CHAINS];
+  int chain_latches [CHAINS];
+  int chain_mismatched [CHAINS];
+
+  // Compare one register or latch with the bit that the view's order and sense predict
+  // A cell at position p from scan_in holds the bit shifted in p shifts before the end. A latch gets the position of
+  // the scan cell before it, whose bit it holds, or 0 for the bit left waiting at scan_in.
+  task automatic compare_element(input int chain, input int position, input bit latch, input string name,
+                                 input bit inverted, input logic output_value, input bit output_inverted);
+    logic held;
+    logic predicted;
+    held = output_value ^ output_inverted;
+    predicted = entered[chain][SHIFTS - position] ^ inverted;
+    compared++;
+    if (latch) begin
+      chain_latches[chain]++;
+    end else begin
+      chain_cells[chain]++;
+    end
+    if (held !== predicted) begin
+      mismatched++;
+      chain_mismatched[chain]++;
+      if (mismatched <= SHOWN) begin
+        $display("scan_shift: view mismatch: chain %0d %0s %0d %0s holds %b, the view's %0s sense predicts %b", chain,
+                 latch ? "latch after position" : "position", position, name, held,
+                 inverted ? "inverted" : "true", predicted);
+      end
+    end
+  endtask
+
+  task automatic compare_view;
+`include "view_elements.svh"
+  endtask
+
+  task automatic load_and_compare;
+    bit [31:0] state;
+    int shift;
+    bit ok;
+
+    // Draw the pattern, one xorshift word a shift, with one more bit left waiting at scan_in
+    state = 32'h4d69_7374;
+    for (shift = 0; shift <= SHIFTS; shift++) begin
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      for (chain = 0; chain < CHAINS; chain++) begin
+        entered[chain][shift] = state[chain];
+      end
+    end
+
+    // Shift for the longest chain in the view, which loads every cell of every chain
+    $display("scan_shift: loading %0d cycles of a pseudo-random pattern to compare with %0s", SHIFTS, `VIEW_FILE);
+    for (shift = 0; shift < SHIFTS; shift++) begin
+      @(posedge scan_clock);
+      #2;
+      for (chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = entered[chain][shift];
+      end
+      if (shift % 200 == 0) begin
+        $display("scan_shift: load cycle %0d", shift);
+        $fflush();
+      end
+    end
+
+    // Take the last bit, then stop both clocks low after the falling edge
+    @(posedge scan_clock);
+    #2;
+    for (chain = 0; chain < CHAINS; chain++) begin
+      scan_in[chain] = entered[chain][SHIFTS];
+    end
+    clock_running = 1'b0;
+    #40;
+    if (scan_clock !== 1'b0) begin
+      $display("scan_shift: the clock did not stop low");
+      mismatched++;
+    end
+    $display("scan_shift: clocks stopped low at %0d ns, comparing %0d registers and latches", $time, `VIEW_ELEMENTS);
+    $fflush();
+
+    compare_view();
+
+    // Report each chain and the totals
+    for (chain = 0; chain < CHAINS; chain++) begin
+      $display("scan_shift: view chain %0d: %0d of %0d cells and %0d latches compared, %0d mismatched: %0s", chain,
+               chain_cells[chain], chain_length(chain), chain_latches[chain], chain_mismatched[chain],
+               chain_mismatched[chain] == 0 && chain_cells[chain] == chain_length(chain) ? "pass" : "FAIL");
+    end
+    if (mismatched > SHOWN) begin
+      $display("scan_shift: view mismatch: %0d more not shown", mismatched - SHOWN);
+    end
+    if (`VIEW_PROBLEMS > 0) begin
+      $display("scan_shift: %0d lines or chains of the view could not be checked, see the netlist log", `VIEW_PROBLEMS);
+    end
+    ok = mismatched == 0 && `VIEW_PROBLEMS == 0 && compared == `VIEW_ELEMENTS && compared > 0;
+    $display("scan_shift: view: %0d compared, %0d mismatched, %0d not checked: %0s", compared, mismatched,
+             `VIEW_PROBLEMS, ok ? "pass" : "FAIL");
+  endtask
 
 endmodule
