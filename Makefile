@@ -47,10 +47,22 @@ coverage-eco1: eco1-sources
 mutants-eco1: eco1-sources
 	$(SIGNOFF) run signoff/mistley_tme_eco1.toml --only mutants --out build/signoff/eco1_mutants -j $(THREADS)
 
+# The same on the grade's RTL, the change 1 revision with the grade's patches
+.PHONY: bench-g1250 coverage-g1250 mutants-g1250
+bench-g1250: g1250-sources
+	$(SIGNOFF) run signoff/mistley_tme_1250.toml --only lock,design,bench --out build/signoff/g1250_bench -j $(THREADS)
+
+coverage-g1250: g1250-sources
+	$(SIGNOFF) run signoff/mistley_tme_1250.toml --only coverage --out build/signoff/g1250_coverage -j $(THREADS)
+
+mutants-g1250: g1250-sources
+	$(SIGNOFF) run signoff/mistley_tme_1250.toml --only mutants --out build/signoff/g1250_mutants -j $(THREADS)
+
 include flow/flow.mk
 include flow/recover.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include flow/grade.mk
 
 # Constraints and taps on the placed database
 early: place
@@ -153,18 +165,19 @@ four-state-netlist: $(OWN_STAGE)
 	            echo "four-state-netlist: $(OWN_VARIANT) FAIL"; exit 1; \
 	        fi; }
 
-# Everything from a clean checkout: the base, recovered, eco1 and eco2 databases with their GDS and views, the Vt
-# reports, the own checks on each, and the full sign-off of the four configurations (SIGNOFF_ARGS=--record renews
-# runs/signoff.csv)
-# The flow stages run one at a time at THREADS threads. The four sign-offs run side by side at SIGNOFF_JOBS jobs
-# each, 12 in all, within the machine's 15 cores.
+# Everything from a clean checkout: the base, recovered, eco1 and eco2 databases and the grade's g1250 and
+# g1250_recovered, with their GDS and views, the Vt reports, the own checks on each, and the full sign-off of the
+# five configurations (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# The flow stages run one at a time at THREADS threads, 8 as released, so that the released databases rebuild
+# exactly. The five sign-offs run side by side at SIGNOFF_JOBS jobs each, 15 in all, within the machine's 15 cores.
 RECOVER_CONFIG := signoff/mistley_tme_recovered.toml
 ECO1_CONFIG := signoff/mistley_tme_eco1.toml
 ECO2_CONFIG := signoff/mistley_tme_eco2.toml
+G1250_CONFIG := signoff/mistley_tme_1250.toml
 SIGNOFF_JOBS ?= 3
 SIGNOFF_ARGS ?=
 
-signoff: final recover eco1 eco2
+signoff: final recover eco1 eco2 g1250-recover
 	@mkdir -p build/signoff; \
 	status=0; \
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(FLOW_VARIANT) || status=1; \
@@ -172,6 +185,13 @@ signoff: final recover eco1 eco2
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(ECO1_VARIANT) VIEWS_CONFIG=$(ECO1_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(ECO2_VARIANT) VIEWS_CONFIG=$(ECO2_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory vt-mix-reports || status=1; \
+	$(MAKE) --no-print-directory scan-view-bad-test || status=1; \
+	$(MAKE) --no-print-directory g1250-views G1250_OWN=$(G1250_RECOVERED_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory g1250-vt-mix-reports || status=1; \
+	for variant in $(G1250_VARIANT) $(G1250_RECOVERED_VARIANT); do \
+	    $(MAKE) --no-print-directory g1250-own-checks G1250_OWN=$$variant || status=1; \
+	    $(MAKE) --no-print-directory g1250-four-state-netlist G1250_OWN=$$variant || status=1; \
+	done; \
 	for variant in $(FLOW_VARIANT) $(RECOVER_VARIANT) $(ECO1_VARIANT) $(ECO2_VARIANT); do \
 	    $(MAKE) --no-print-directory own-checks OWN_VARIANT=$$variant || status=1; \
 	    $(MAKE) --no-print-directory four-state-netlist OWN_VARIANT=$$variant || status=1; \
@@ -184,15 +204,36 @@ signoff: final recover eco1 eco2
 	    -D variant=$(ECO1_VARIANT) -D start_variant=$(RECOVER_VARIANT) > build/signoff/eco1.log 2>&1 & eco1=$$!; \
 	$(SIGNOFF) run $(ECO2_CONFIG) --out build/signoff/eco2 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    -D variant=$(ECO2_VARIANT) -D start_variant=$(ECO1_VARIANT) > build/signoff/eco2.log 2>&1 & eco2=$$!; \
+	$(SIGNOFF) run $(G1250_CONFIG) --out build/signoff/g1250 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    -D variant=$(G1250_RECOVERED_VARIANT) > build/signoff/g1250.log 2>&1 & grade=$$!; \
 	wait $$base || status=1; \
 	wait $$recovered || status=1; \
 	wait $$eco1 || status=1; \
 	wait $$eco2 || status=1; \
-	tail -n 3 build/signoff/full.log build/signoff/recovered.log build/signoff/eco1.log build/signoff/eco2.log; \
+	wait $$grade || status=1; \
+	tail -n 3 build/signoff/full.log build/signoff/recovered.log build/signoff/eco1.log build/signoff/eco2.log \
+	    build/signoff/g1250.log; \
 	if [ $$status != 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
-	echo "signoff: the four configurations and the own checks passed"
+	echo "signoff: the five configurations and the own checks passed"
 
-ci: test-model bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 check-floorplan check-placed early
+ci: test-model bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 bench-g1250 check-floorplan check-placed early
 
 clean:
 	rm -rf build/*
+
+# Scan shift simulation on eco2 against a chain view with one register's sense flipped, which must fail on that cell
+.PHONY: scan-view-bad-test
+scan-view-bad-test:
+	@echo "scan-view-bad-test: the register check must fail on chain 4 position 385 alone"; \
+	status=0; \
+	SCAN_VIEW=tests/scan_view_bad_sense.txt SCAN_SIM_DIR=build/scan_sim/bad_sense \
+	    scripts/scan_shift_sim.sh $(ECO2_RESULTS)/6_final.odb || status=$$?; \
+	log=build/scan_sim/bad_sense/scan_shift.log; \
+	if [ $$status = 1 ] && grep -q '^scan_shift: 8 passed, 0 failed$$' $$log \
+	    && grep -qF 'view mismatch: chain 4 position 385 u_fallback_scaler.multiplicand[11]$$_SDFFCE_PN1P_ ' $$log \
+	    && grep -qE '^scan_shift: view: [0-9]+ compared, 1 mismatched, 0 not checked: FAIL$$' $$log; then \
+	    echo "scan-view-bad-test: PASS, the simulation failed on the flipped sense"; \
+	else \
+	    echo "scan-view-bad-test: FAIL, the simulation did not fail on the flipped sense alone"; \
+	    exit 1; \
+	fi

@@ -4,9 +4,9 @@ Mistley-TME design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and
 the plan alone, by reading and arithmetic. A second review of the plan added five cases, a review of change 1
-added four, and a review of change 2 added four more. Each row below gives you a case that the plan failed, or a
-doubt that was settled, with the fix now in the block plan and the interface specification and the test or run
-that covers it.
+added four, a review of change 2 added four more, a review of the 1.25 GHz grade added four and a review of
+release 1.3 added two. Each row below gives you a case that the plan failed, or a doubt that was settled, with the
+fix now in the block plan and the interface specification and the test or run that covers it.
 
 Bench runs are named as the testbench names them (``+test=NAME``). Flow checks name the run that shows
 them, as listed in the run records.
@@ -329,3 +329,98 @@ each with the test or run that covers it.
      - eco2's Liberty views at SS and FF are written, held to the port budgets and committed with the LEF and the
        chain order.
      - The rebuilt check of the eco2 sign-off, and ``scripts/check_views.py``
+
+Review of the 1.25 GHz grade
+============================
+
+The review of the 1.25 GHz grade (the change 1 revision placed and routed anew at 800 ps in the released outline)
+recomputed the grade's budgets from the released constraints, Liberty views, Vt-mix reports and run records. It
+gave four findings. Where the run that covers a row has not been made yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - Each window, CTU and field arc has 85 ps less inside its budget at 800 ps (480 against 565 ps), and each
+       hop-result arc 71 ps less. The released Liberty view is written without the input driver, so its mean clock
+       arrival is about 293 ps, not 323 ps. In that frame ``fld_ready`` (+42 ps as released) misses by about 43 ps,
+       ``win_req_ready`` by 12 ps, ``fld_valid`` by 11 ps and ``hop_data[45:44]`` by 3 ps, and ``ctu_ready`` keeps
+       2 ps. The plan had named other ports and given the ready outputs 35 to 65 ps.
+     - high
+     - Every port arc is recomputed in the views' frame (the block plan, section Port budgets at the grade). Every
+       port register and its reset AND sit under the pin, with the enable trees of both ready inputs, in a flavour
+       that recovery keeps fast enough. The window request gets a two-entry output buffer if ``win_req_ready``
+       still misses.
+     - The first run's port-arc list at 800 ps (run record g1), sign-off's port budgets on the grade and
+       ``scripts/check_views.py`` on the grade's Liberty views. Open: the grade's sign-off has not run yet.
+   * - H2
+     - The plan gave address, enable and write data into the SRAMs about 620 ps, which counts the launching
+       register's clock to Q as logic. The budget is 800 - 28 - 39 - 95 - 60 (clock lead) - 55 (derated setup) = about
+       523 ps, and hold at FF keeps the lead from growing. A write-data path of 525 to 620 ps passes the plan and
+       fails sign-off, and the window fill's 256-bit write data from the north edge to the west SRAM column is the
+       likely one.
+     - high
+     - The plan states 523 ps, the SRAM inputs are a path class of the first run's report, and a register stage
+       beside the window SRAM column takes the fill's write data if the report asks for it.
+     - The first run's path classes (run record g1) and setup at SS on the grade. Open: the grade's sign-off has
+       not run yet.
+   * - H3
+     - Paths between ``clk`` and ``axi_clk`` carry 38 ps of setup and 18 ps of hold uncertainty, so a crossing
+       stage has about 590 ps of logic at 800 ps, and the plan left this out. The released worst path is such a
+       crossing (the registered AXI reset into ``sad_threshold[4]``, +10.5 ps at 941 ps), so it starts about
+       130 ps short.
+     - medium
+     - The targets carry 38 and 18 ps, and the crossings and the fan-out of each registered reset are path classes
+       of the first run's report.
+     - The first run's path classes (run record g1) and setup at SS on the grade. Open: the grade's sign-off has
+       not run yet.
+   * - H4
+     - Recovery never swaps registers or clock-tree cells, and those 6,572 RVT cells give about 15.5 of the
+       released 39.1 points of RVT. With LVT as the primary flavour the floor of 35% would need about 4,800 more
+       RVT logic cells, on paths with 141 ps less slack.
+     - medium
+     - Registers and clock-tree cells stay RVT, and LVT or SLVT scan flops go only on the path ends that the first
+       run's report names.
+     - The Vt-mix reports of the grade before and after recovery. Open: the grade has not been recovered yet.
+
+Review of release 1.3
+=====================
+
+The review of release 1.3 gave two findings on the released line's checks and scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - J1
+     - The top's pattern generation reads every register's sense from the chain view
+       (``views/mistley_tme_scan_chains.txt``), but the scan shift simulation checks each chain end to end only. A
+       view with one register's sense wrong passes every check.
+     - high
+     - The scan shift simulation loads a known pattern, stops, and compares every register's value with the order
+       and sense that the chain view gives.
+     - That comparison on eco2 and on the grade, seen to fail on ``tests/scan_view_bad_sense.txt``, a view with one
+       register's sense flipped. On eco2 it compared 6,227 cells (the lockup latch included) against the committed
+       view with 0 mismatches, and ``make scan-view-bad-test`` failed it on the flipped register alone. Open: the
+       grade has not been compared yet.
+   * - J2
+     - As released, ``eco/eco2.tcl`` takes change 1's procedures by reading ``eco/eco1.tcl``, picking them by name
+       and replacing every "eco1" with "eco2" before it evaluates them, so a file name or message inside them
+       changes meaning without notice.
+     - low
+     - The shared procedures move into ``eco/eco_common.tcl``, which ``eco/eco1.tcl`` and ``eco/eco2.tcl`` both
+       source, with the message prefix as a variable.
+     - eco1 and eco2 rebuilt with the shared file, byte-equal to runs e1 and e2. In the project's build folder
+       the rebuilt ODB and DEF of both are byte-equal to e1's and e2's, and their GDS and SPEF differ only in the
+       date stamps that the writers put in. Open: the clean-checkout rebuild of release 1.4 has not run yet.

@@ -299,3 +299,69 @@ is the value that the cell holds after a shift, against the bit that entered at 
 The ``clk`` to ``scan_out`` arcs of the changed chains now start at the moved registers, so both Liberty views
 change in those arcs (run record e2 gives the figures). Every view of section Views is written again from the eco2
 database, so you must take all the views together. Area, Vt mix and leakage are those of eco1.
+
+Two speed grades
+================
+
+The block comes in two speed grades with the same function and the same abstract. The released macro runs at
+1.0625 GHz and is the eco2 database. The 1.25 GHz grade is the same function, the change 1 revision, synthesized,
+placed and routed anew at 800 ps in the released outline, and its hand-off is the ``g1250_recovered`` database.
+Both have ``STATUS[3]`` (section Change 1), and in both every ``scan_out`` bit reads a known value after reset
+(section Change 2). The register map, the formats and the behaviour at the ports are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Released macro
+     - 1.25 GHz grade
+   * - Database
+     - eco2
+     - ``g1250_recovered``
+   * - ``clk``
+     - 1.0625 GHz (941 ps)
+     - 1.25 GHz (800 ps)
+   * - ``axi_clk``
+     - 531 MHz (1882 ps)
+     - 625 MHz (1600 ps)
+   * - Outside delay of ``win_row_*``, ``win_req_*``, ``ctu_*``, ``fld_*``
+     - 376 ps
+     - 320 ps
+   * - Outside delay of ``hop_*``
+     - 470 ps
+     - 400 ps
+   * - Outside delay of ``s_axi_*``
+     - 847 ps
+     - 720 ps
+   * - Committed views
+     - ``views/``
+     - ``views/g1250/``, with the LEF of ``views/``
+
+The two macros are drop-in equal. They have the same outline (die 226.80 x 114.48 um), the same pins and the same
+pin order, so the chip's floorplan takes either one without change. The requirements of sections Clocks, Resets,
+Power and Shift mode apply to both, the 10 ps limit on the skew between the clock pins and the 12.96 um pitch of
+the M8 straps among them.
+
+Each macro has its own views. The released views are those of section Views, in ``views/``. The grade's LEF must
+equal the released LEF, and the grade's sign-off compares the LEF that it builds with ``views/mistley_tme.lef``, so
+that one file serves both macros. The grade's other committed views are in ``views/g1250/``:
+
+- the Liberty views at SS and at FF (``mistley_tme_slow.lib``, ``mistley_tme_fast.lib``), written as in section
+  Views
+- the scan chain order (``mistley_tme_scan_chains.txt``), in the format of section Change 2
+- the Vt-mix reports before and after recovery (``vt_mix_g1250.txt``, ``vt_mix_g1250_recovered.txt``)
+
+The GDS, netlist, SPEF and SDC of each macro are written from its own database, and you must take all the views
+of one macro together.
+
+You must time each macro against its own clock. The released macro is closed at 941 ps and does not meet 800 ps,
+so a chip that runs ``clk`` at 1.25 GHz must take the grade. The grade's Liberty views hold its own port timing,
+with 480 ps inside the block for the window, CTU and field ports, 400 ps for the hop results and 880 ps for the AXI
+slave. The grade is stitched anew, so its scan chain order is not eco2's, and your pattern generation must read
+the chain view of the macro that is placed. The grade's Vt mix and leakage are given in its own Vt-mix reports,
+not in section Threshold flavours and leakage. Its IR analysis counts the SRAMs at 5.9 mW for each of the four
+larger ones and 3.6 mW for each field SRAM (30.8 mW), the specification's figures scaled by the clock, and its
+share of the chip's IR limit is still 3% on each rail.
+
+The grade has not been signed off yet, so until its sign-off passes only the released macro is a hand-off.

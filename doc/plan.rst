@@ -857,3 +857,370 @@ runs on the eco2 netlist in sign-off.
 Before the real run, ``make eco2`` gives the script the six wrong picks of ``tests/eco2_bad_pick.txt`` (a lockup
 latch, chain 3's last register, a gated datapath register, a chain that needs no change, a missing name and an
 ``axi_clk`` register), and the script must refuse them with "nothing was changed".
+
+Speed grade: 1.25 GHz
+=====================
+
+A faster grade of the encoder chip takes a second build of the macro, closed at 1.25 GHz (800 ps at SS). It has
+the function of the eco2 database, which is the change 1 revision with ``STATUS[3]``, and it is synthesized,
+placed and routed anew in the released outline with the released pins and pin order. The chip's floorplan can
+therefore take either macro. The released line (base, recovered, eco1, eco2) stays as it is and still rebuilds
+exactly.
+
+The grade has two flow variants. ``g1250`` is the closed database before leakage recovery, and
+``g1250_recovered`` is the recovered database, which is the grade's hand-off. The grade's constraints are
+``constraints/func_1250.sdc`` and ``constraints/shift_1250.sdc``, and its flow settings are
+``flow/config_1250.mk``, which takes every released setting and changes only those that the grade needs.
+``make g1250`` builds the closed database. The grade is signed off with ``signoff/mistley_tme_1250.toml``, which
+includes the locked limits in ``signoff/mistley_tme_1250.limits.toml``. The configuration judges
+``g1250_recovered``, and ``g1250`` with ``-D variant=g1250``.
+
+At 1.25 GHz the load of section Throughput (559,872,000 array cycles a second) takes 44.8% of the cycles, against
+52.7% at 1.0625 GHz. At the released load the faster chip can run about 4.7 hops a block, so it can spend the
+headroom on deeper chains.
+
+The figures that this section calls expected are estimates of the plan, not results. The run records give the
+measured figures.
+
+Targets
+-------
+
+The specification's targets hold at the grade. The clock is 800 ps, and every budget that is a share of a period
+keeps its share. The clock uncertainty belongs to the top's clock and does not scale with the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Target
+     - 1.0625 GHz
+     - 1.25 GHz grade
+     - Derivation
+   * - ``clk`` at SS (0.63 V, 100 C, 5% OCV)
+     - 941 ps
+     - 800 ps
+     - 1 / 1.25 GHz
+   * - ``axi_clk``
+     - 1882 ps
+     - 1600 ps
+     - The top's divide-by-two of ``clk``
+   * - Uncertainty, setup and hold
+     - 28 ps, 8 ps
+     - 28 ps, 8 ps
+     - The top's clock, unchanged
+   * - Uncertainty between ``clk`` and ``axi_clk``, setup and hold
+     - 38 ps, 18 ps
+     - 38 ps, 18 ps
+     - 10 ps of pin skew added (section Clocks)
+   * - Window, CTU and field ports
+     - 376 ps
+     - 320 ps
+     - 40% of ``clk``
+   * - Hop results
+     - 470 ps
+     - 400 ps
+     - 50% of ``clk``
+   * - AXI4-Lite
+     - 847 ps
+     - 720 ps
+     - 45% of ``axi_clk``
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - 470 ps
+     - 400 ps
+     - 50% of ``clk``
+   * - ``axi_rst_n``
+     - 941 ps
+     - 800 ps
+     - 50% of ``axi_clk``
+   * - ``scan_en``
+     - 94 ps
+     - 80 ps
+     - 10% of ``clk``
+   * - Scan shift
+     - 10 ns
+     - 10 ns
+     - The top's scan clock, unchanged
+   * - Hold at FF
+     - met
+     - met
+     - Does not depend on the period
+   * - Cycles per hop, turnaround
+     - at most 150, at most 11
+     - at most 150, at most 11
+     - Counted in cycles, unchanged
+   * - Vt mix after recovery
+     - SLVT at most 32%, RVT at least 35%
+     - the same
+     - The card's leakage budget, unchanged
+   * - Static IR drop
+     - 3% of the supply on each rail
+     - the same
+     -
+   * - SRAM power for the IR analysis (``fakeram7_64x256``, ``fakeram_256x128``, ``fakeram_256x64``)
+     - 5, 5, 3 mW
+     - 5.9, 5.9, 3.6 mW
+     - Scaled by 1.25 / 1.0625 (5.88 and 3.53 mW) and rounded up, 30.8 mW in all
+   * - Die, pins, pin order
+     - 226.80 x 114.48 um
+     - the same
+     - A drop-in for the chip's floorplan
+
+Hold at FF does not depend on the period, so the figures that hold binds stay as they are. The SRAM clock lead
+stays in its band of 60 +- 20 ps at SS, the ``axi_clk`` tree within 30 ps of the ``clk`` tree, and the clock pin
+slew at most 60 ps at TT.
+
+Stage budget at the grade
+-------------------------
+
+A register-to-register stage has about 600 ps of logic at SS, against about 730 ps at 941 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - 941 ps (ps)
+     - 800 ps (ps)
+   * - Period
+     - 941
+     - 800
+   * - Setup uncertainty
+     - -28
+     - -28
+   * - OCV, 5% of the rest
+     - -46
+     - -39
+   * - Scan flop clock to Q (``SDFHx1``, RVT, SS, light load)
+     - -95
+     - -95
+   * - Scan flop setup
+     - -40
+     - -40
+   * - Logic and wire
+     - about 730
+     - about 600
+
+A critical stage must therefore be about 18% faster than at 941 ps. Most of the gain comes from LVT and SLVT cells
+on the critical stages and from LVT or SLVT scan flops at their ends (section Vt at the grade). A crossing between
+``clk`` and ``axi_clk`` carries 38 ps of setup uncertainty, which leaves it about 590 ps.
+
+Port budgets at the grade
+-------------------------
+
+Every port budget counts from the mean clock arrival at the registers, as on the released line, so the inside of
+each arc is the period less the outside figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Ports
+     - Outside
+     - Inside at 800 ps
+     - Inside at 941 ps
+     - Lost
+   * - Window, CTU and field
+     - 320 ps
+     - 480 ps
+     - 565 ps
+     - 85 ps
+   * - Hop results
+     - 400 ps
+     - 400 ps
+     - 471 ps
+     - 71 ps
+   * - AXI4-Lite
+     - 720 ps
+     - 880 ps
+     - 1035 ps
+     - 155 ps
+
+A window, CTU or field port that kept less than 85 ps as released, or a hop-result port that kept less than 71 ps,
+fails at 800 ps if it is built the same way. The slacks below are read in the frame of release 1.3's Liberty view at
+SS. That view is written without the input driver, so its mean clock arrival is about 293 ps, not the 323 ps of the
+tree itself. Each output carries 4 fF and each input the driver's delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 21 21
+
+   * - Port
+     - Arc
+     - Slack as released at 941 ps
+     - Slack at 800 ps, built the same way
+   * - ``fld_ready``
+     - output
+     - +42 ps
+     - -43 ps
+   * - ``win_req_ready``
+     - input to the request register's enable
+     - +73 ps
+     - -12 ps
+   * - ``fld_valid``
+     - input
+     - +74 ps
+     - -11 ps
+   * - ``hop_data[44]``, ``hop_data[45]``
+     - output
+     - +68 ps
+     - -3 ps
+   * - ``ctu_ready``
+     - output
+     - +87 ps
+     - +2 ps
+   * - ``hop_ready``
+     - input to the result register's enable
+     - +83 ps
+     - +12 ps
+
+As released, the ready outputs take about 420 to 495 ps from the mean clock arrival to the pin, while a register,
+the reset AND and an output buffer need about 200 ps at SS in RVT. At the grade every port register and its reset
+AND are placed directly under their pin, the enable trees of ``win_req_ready`` and ``hop_ready`` are built there as
+well, and these cells keep a flavour fast enough for the grade's margin through recovery. The first run lists every
+port arc in this frame. If ``win_req_ready`` still misses, the window request's output register becomes a
+two-entry output buffer whose ready moves only the read pointer. That costs a 2:1 selection after the registers on
+``win_req_data``.
+
+SRAM inputs
+-----------
+
+The SRAM clocks stay on the early tap, about 60 ps ahead of the registers around them at SS (section Clocks). The
+lead cannot grow, because hold at the SRAM inputs at FF binds it. A read takes about 240 ps with the derate, and
+the lead helps its data reach the align register well inside the stage. Address, enable and write data into an
+SRAM lose the lead instead and must meet the SRAM's setup with its derate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - 941 ps (ps)
+     - 800 ps (ps)
+   * - Period
+     - 941
+     - 800
+   * - Setup uncertainty
+     - -28
+     - -28
+   * - OCV
+     - -46
+     - -39
+   * - Scan flop clock to Q
+     - -95
+     - -95
+   * - SRAM clock lead
+     - -60
+     - -60
+   * - SRAM setup with the 10% derate
+     - -55
+     - -55
+   * - Logic and wire
+     - about 657
+     - about 523
+
+The 256-bit write data of the window fill runs from the row registers under the north edge to the window SRAM
+column at the west edge, so it is the likeliest miss among the SRAM inputs. If the first run shows it, a register
+stage beside the column takes it. That stage lies outside the turnaround loop. The clock tree keeps its structure
+and its clock gates.
+
+RTL and path classes
+--------------------
+
+The grade implements the change 1 revision as it stands. The first run is synthesis and placement at 800 ps with
+that revision unchanged, with repair's Vt swaps, timed at SS with the scan flops, clock gates, OCV and uncertainty
+in place. The RTL changes only where that run shows a path class that Vt and sizing cannot close within the SLVT
+cap. Such a change is a grade revision, kept as patches in ``g1250/`` that ``make g1250-sources`` applies to a copy
+of the change 1 revision in ``build/g1250``, so the released RTL and the patches in ``eco/`` stay as they are. The
+testbench of the change 1 revision (``tb/`` with ``eco/tb.patch``) does not change for the grade. A grade revision
+must pass it unchanged, with coverage and mutants run on that revision.
+
+The first run's report sorts every failing or near path into these classes, each with its count and worst slack:
+
+- the SAD array's arithmetic stages (difference, compress and accumulate)
+- the select and update loop
+- the crossings between ``clk`` and ``axi_clk``
+- the fan-out of each registered reset
+- the SRAM inputs
+- the ports of section Port budgets at the grade
+
+The three arithmetic stages hold about 60% of the cells and closed mostly in RVT at 941 ps. If the placed run needs
+more than about 20% SLVT before recovery, or an array path misses by more than 40 ps (5% of the period), the array
+takes a fourth stage, a second compress stage. It adds one cycle to the turnaround, which the testbench measures at
+9 on the released line against the bound of 11. It adds no cycle to a hop, because the two slots alternate. The
+select and update loop (the 13-way minimum of the 38-bit key in two stages, then the vector add, range check and
+threshold compare) keeps its stages unless the report shows a miss there, because a stage in that loop adds a
+cycle to the turnaround as well.
+
+The released worst path is a crossing, from the registered AXI reset ``u_axi_reset.rst_n_q`` to the shadow register
+``sad_threshold[4]``, with +10.5 ps at 941 ps. With 141 ps less period it starts about 130 ps short. The fan-out of
+a registered reset can be split into a few registered copies of it.
+
+First run and RTL decision
+--------------------------
+
+Whether the grade needs an RTL change is decided from the first run at 800 ps. The first run's figures and the
+decision that follows from them are given in run record g1.
+
+The first run (g1) needed no RTL change. After the clock tree and its repair the design held 7.2% SLVT cells, and
+its worst array path kept 12.1 ps. The reset fan-out kept 20.8 ps, the window write data more than 330 ps into the
+SRAM column and ``win_req_ready`` 13.6 ps. Global route ended at -3.9 ps of setup with no overflow. So the grade is
+the change 1 revision unchanged, the grade revision holds no patch, and ``g1250/`` keeps only the design file.
+
+Floorplan at the grade
+----------------------
+
+The grade keeps the outline, pins and macro places of release 1.3, which the chip's floorplan already holds. The
+die is 226.80 x 114.48 um and the core 224.64 x 112.32 um, and ``flow/g1250/outline.tcl`` sets them in place of
+the core sizing from the netlist of section Core size. The pins keep the order of section Pins, and the macros the
+places and orientations of section Macro placement.
+
+Upsizing, LVT and SLVT cells and a fourth array stage are expected to add about 10 to 15% to the 6,397 um2 of
+standard cells of eco2, which gives about 7,000 to 7,400 um2. Utilization with the macros is then expected to rise
+from 54.8% to about 58%. The congestion map at global route shows whether the array's rows need more room, and the
+macros stay where they are in any case.
+
+Scan at the grade
+-----------------
+
+The grade's stitch keeps the rule of section Scan. It builds eight chains within 5% of their mean length with one
+lockup latch, and every chain ends on a register with a reset, so the four-state simulation of the grade's netlist
+must pass with no row in ``signoff/pending``. Shift runs at 10 ns as before. The grade is stitched anew, so its
+chain order is not eco2's, and the grade's chain view is one of its hand-off views. The scan shift simulation
+compares every register's value after a shift with the order and sense that the chain view gives, on eco2 and on
+the grade.
+
+Vt at the grade
+---------------
+
+Registers and clock-tree cells stay RVT, because the recovery stage never swaps them. On the released recovered
+database these 6,572 cells (6,226 registers and 346 clock-tree cells) give 15.5 of the 39.1 points of RVT. With
+LVT registers the RVT floor of 35% would need about 4,800 more RVT logic cells, on paths that have 141 ps less
+slack than as released. Synthesis and repair therefore use LVT and SLVT only on the logic that the first run's
+report names, and LVT or SLVT scan flops only at the path ends that it names.
+
+Recovery then runs as on the released line (section Vt plan) and must end with SLVT at most 32% and RVT at least
+35% of the standard cells, with every timing target still met. The Vt-mix reports before and after recovery are
+hand-off views of the grade, and its leakage is reported beside the released line's.
+
+Power and IR drop at the grade
+------------------------------
+
+Switching power scales with the clock. At the sustained workload at TT the grade is expected to take about 81 mW
+(68.95 mW x 1.25 / 1.0625), plus the leakage of its added LVT and SLVT cells. The static IR drop at sign-off's
+feed points is expected near 0.9% against the limit of 3% (0.75% on eco2, scaled by the same ratio), with the
+SRAMs counted at 5.9, 5.9 and 3.6 mW. Both figures are estimates of the plan, and the SRAM part of each also rests
+on the macros' typical-only views.
+
+Sign-off of the grade
+---------------------
+
+The configuration's design file (``g1250/design.json``) lists the copy in ``build/g1250``, which is the change 1
+revision, or the grade revision if the first run asks for one. Its ``[frozen]`` table starts at the released eco2
+database and keeps the ports, pins, pin order and outline, which shows that the grade is a drop-in. It keeps nothing
+else, because the grade is placed and routed anew. The rebuilt check holds the grade's LEF equal to the released
+LEF in ``views/``, and its Liberty views at SS and FF, chain order and Vt-mix reports equal to their copies in
+``views/g1250/``. Equivalence compares the grade with its synthesized RTL, with the scan ports inserted.
+
+The testbench must pass on the grade's RTL and netlists with cycles per hop and turnaround within their goals. The
+four-state reset simulation, the scan shift simulation, the clock report at SS and FF, the Vt mix and the
+floorplan check must pass on the grade.

@@ -10,7 +10,13 @@ FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 FLOW_VARIANT ?= base
 NUM_CORES ?= 4
 RTL_FILES ?= $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv))
-FLOW_CONFIG = $(FLOW_PROJECT)/flow/config.mk
+# FLOW_CONFIG is the settings file that the flow reads; the grade's (flow/config_1250.mk) includes config.mk. The
+# digests read each stage's section from every file of FLOW_CONFIG_FILES, and a stage's inputs include the grade's
+# own scripts of that stage (GRADE_*_INPUTS), so the released variants' digests are those of config.mk alone.
+FLOW_CONFIG ?= $(FLOW_PROJECT)/flow/config.mk
+FLOW_BASE_CONFIG = $(FLOW_PROJECT)/flow/config.mk
+FLOW_CONFIG_FILES = $(sort $(FLOW_BASE_CONFIG) $(FLOW_CONFIG))
+FLOW_SDC ?= $(FLOW_PROJECT)/constraints/func.sdc
 PYTHON ?= python3
 
 # DFFHQx4 has no scan twin, and the platform's own DONT_USE_CELLS is overwritten unless it is given here
@@ -30,16 +36,17 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/mistley_tme/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/mistley_tme/$(FLOW_VARIANT)
 FLOW_SETTINGS = $(FLOW_VARIANT) $(FLOW_DONT_USE)
 
-SYNTH_INPUTS = $(RTL_FILES) $(FLOW_PROJECT)/constraints/func.sdc
-FLOORPLAN_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,core_size.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl power_grid.tcl)
-PLACE_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl place_finish.tcl)
-CTS_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,clock_arrival.tcl clock_tree_prepare.tcl clock_tree_finish.tcl)
-ROUTE_INPUTS = $(FLOW_PROJECT)/flow/global_route_check.tcl
-FINAL_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,clock_arrival.tcl routed_repair.tcl final_timing.tcl)
+SYNTH_INPUTS = $(RTL_FILES) $(FLOW_SDC) $(GRADE_SYNTH_INPUTS)
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,core_size.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl power_grid.tcl) $(GRADE_FLOORPLAN_INPUTS)
+PLACE_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,scan_stitch.tcl place_finish.tcl) $(GRADE_PLACE_INPUTS)
+CTS_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,clock_arrival.tcl clock_tree_prepare.tcl clock_tree_finish.tcl) $(GRADE_CTS_INPUTS)
+ROUTE_INPUTS = $(FLOW_PROJECT)/flow/global_route_check.tcl $(GRADE_ROUTE_INPUTS)
+FINAL_INPUTS = $(addprefix $(FLOW_PROJECT)/flow/,clock_arrival.tcl routed_repair.tcl final_timing.tcl) $(GRADE_FINAL_INPUTS)
 
 # Print the lines of config.mk from one section heading to the next (an empty name: from the start, to the end)
 comma := ,
-config_section = sed -n '$(if $(1),/^\# $(1)$$/,1)$(comma)$(if $(2),/^\# $(2)$$/,$$)p' $(FLOW_CONFIG)
+config_section = for config in $(FLOW_CONFIG_FILES); do \
+    sed -n '$(if $(1),/^\# $(1)$$/,1)$(comma)$(if $(2),/^\# $(2)$$/,$$)p' $$config; done
 
 # Write a digest of the listed files, a config.mk section and the settings; replace the stamp only when it differs
 define flow_digest

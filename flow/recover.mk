@@ -18,7 +18,7 @@ RECOVER_RESULTS = $(FLOW_WORK)/results/asap7/mistley_tme/$(RECOVER_VARIANT)
 RECOVER_LOGS = $(FLOW_WORK)/logs/asap7/mistley_tme/$(RECOVER_VARIANT)
 RECOVER_STAMPS = $(FLOW_WORK)/stamps/$(RECOVER_VARIANT)
 RECOVER_INPUTS = $(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.spef 6_final.sdc 1_2_yosys.v) \
-    $(FLOW_PROJECT)/scripts/vt_recover.tcl $(FLOW_PROJECT)/constraints/func.sdc
+    $(FLOW_PROJECT)/scripts/vt_recover.tcl $(FLOW_SDC)
 RECOVER_SETTINGS = $(RECOVER_FLAVOURS) $(RECOVER_SETUP_GUARD_PS) $(RECOVER_HOLD_GUARD_PS)
 
 # The platform adds a flavour's LEF, Liberty and GDS only when ASAP7_USE_VT names it, and it cannot name SRAM, whose
@@ -26,7 +26,7 @@ RECOVER_SETTINGS = $(RECOVER_FLAVOURS) $(RECOVER_SETUP_GUARD_PS) $(RECOVER_HOLD_
 # beside the SRAM macros' (named in config.mk) and the GDS of each flavour that config.mk leaves out.
 RECOVER_KIT = $(FLOW_HOME)/platforms/asap7
 recover_tag = $(if $(filter SRAM,$(1)),SRAM,$(patsubst %VT,%,$(1)))
-RECOVER_MACROS := $(shell sed -n 's/^SRAMS = //p' $(FLOW_CONFIG))
+RECOVER_MACROS := $(shell sed -n 's/^SRAMS = //p' $(FLOW_BASE_CONFIG))
 RECOVER_LEFS = $(foreach macro,$(RECOVER_MACROS),$(RECOVER_KIT)/lef/$(macro).lef) \
     $(foreach flavour,$(filter-out RVT,$(RECOVER_FLAVOURS)),$(RECOVER_KIT)/lef/asap7sc7p5t_28_$(call recover_tag,$(flavour))_1x_220121a.lef)
 RECOVER_GDS = $(foreach flavour,$(filter-out RVT LVT SLVT,$(RECOVER_FLAVOURS)),$(RECOVER_KIT)/gds/asap7sc7p5t_28_$(call recover_tag,$(flavour))_220121a.gds)

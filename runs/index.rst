@@ -161,3 +161,12 @@ extracted parasitics.
      - 0
      - 0
      - 6,396 um2, 6,396 um2, 6,397 um2, 6,397 um2
+   * - g1
+     - COMMIT_G1
+     - 1.25 GHz grade, change 1 revision at 800 ps, global route (stopped in detailed route)
+     - -3.9 ps (global route)
+     - -5.5 ps
+     - +10.1 ps (global route)
+     - 0
+     - not run
+     - 6,531 um2 (after the tree)

@@ -57,7 +57,8 @@ foreach sram {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
 
 # Read the constraints and parasitics
 set ::clock_tree_built 1
-read_sdc [file join $project_root constraints func.sdc]
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+read_sdc [file join $project_root constraints func$sdc_suffix.sdc]
 set spef [expr {[info exists ::env(CLOCK_REPORT_SPEF)] ? $::env(CLOCK_REPORT_SPEF) : "[file rootname $odb].spef"}]
 if {[file exists $spef]} {
     puts "clock_report: reading $spef"

@@ -179,7 +179,9 @@ foreach {corner process} {slow SS fast FF} {
 # The scan enable stays free, as in the flow, so that shift paths are held to the functional budgets too.
 set ::env(SCAN_ENABLE_FREE) 1
 set ::clock_tree_built 1
-read_sdc [file join $project_root constraints func.sdc]
+# Read the grade's constraints when SDC_SUFFIX names one (_1250)
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+read_sdc [file join $project_root constraints func$sdc_suffix.sdc]
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }

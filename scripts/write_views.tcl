@@ -41,6 +41,9 @@ if {![file exists $spef]} {
     error "write_views: no 6_final.spef in $results"
 }
 
+# Take the grade's constraints when SDC_SUFFIX names one (_1250)
+set sdc_suffix [expr {[info exists ::env(SDC_SUFFIX)] ? $::env(SDC_SUFFIX) : ""}]
+
 # Hold scan_en as each mode says
 # The flow's settings leave scan_en free for repair, which no hand-off view may inherit.
 set ::env(SCAN_ENABLE_FREE) 0
@@ -53,7 +56,7 @@ if {$step in {func shift}} {
     }
 
     # Write the mode's constraints with every budget resolved to numbers
-    read_sdc $project/constraints/$step.sdc
+    read_sdc $project/constraints/$step$sdc_suffix.sdc
     puts "write_views: $step constraints"
     set sdc $views/mistley_tme_$step.sdc
     write_sdc -no_timestamp -digits 3 $sdc
@@ -86,7 +89,7 @@ if {$step in {func shift}} {
 # view takes the slow clock-to-output delays. write_timing_model would add the driver's delay to every arc, and the
 # top times its own drivers.
 set ::env(VIEWS_WITHOUT_DRIVER) 1
-read_sdc $project/constraints/func.sdc
+read_sdc $project/constraints/func$sdc_suffix.sdc
 read_spef $spef
 
 # Record the mean clock arrival at the registers

@@ -1,0 +1,28 @@
+# Mistley-TME flow settings of the 1.25 GHz grade
+#
+# The grade is the change 1 revision placed and routed anew at 800 ps in the released outline, with the released
+# pins, pin order and macro places. It takes every setting of the released flow (config.mk) and changes only those
+# below. Each setting here is part of the digest of every stage of the grade.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+GRADE_SCRIPTS := $(PROJECT_ROOT)/flow/g1250
+
+# Constraints of the grade: the specification's with the clock and the budgets that follow it scaled
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func_1250.sdc
+export CLOCK_TREE_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 800
+
+# Floorplan
+# The released outline, not one sized from the grade's netlist, so that the macro is a drop-in
+export PRE_FLOORPLAN_TCL = $(GRADE_SCRIPTS)/outline.tcl
+
+# Placement
+# The stitch ends every chain on a register with a reset (the plan, section Scan)
+export POST_GLOBAL_PLACE_TCL = $(GRADE_SCRIPTS)/place_stitch.tcl
+
+# Clock tree
+
+# Routing
+
+# Finishing
