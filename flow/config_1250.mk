@@ -26,3 +26,6 @@ export POST_GLOBAL_PLACE_TCL = $(GRADE_SCRIPTS)/place_stitch.tcl
 # Routing
 
 # Finishing
+# The routed database's last setup misses are closed by Vt swaps alone (flow/g1250/final_vt_eco.tcl), up to 5 ps
+# over the target, since a swap changes no wire and the extraction before it still holds.
+export GRADE_ECO_SETUP_MARGIN = 5

@@ -122,13 +122,17 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.digest
 
 # Fill, repair on extracted parasitics, final report and GDS
 # The repair stage rewrites 5_route.odb only when it changed something, and stops the build on any timing, slew,
-# capacitance or fanout miss or router violation left after it.
+# capacitance or fanout miss or router violation left after it. A variant that names FINAL_ECO_SCRIPT hands the
+# repair's database to that script instead when misses are left, and the script must end clean.
+FINAL_ECO_SCRIPT ?=
 $(FLOW_STAMPS)/final.digest: $(FLOW_STAMPS)/route.done flow-force
 	$(call flow_digest,$@,$(FLOW_STAMPS)/route.done $(FINAL_INPUTS),$(call config_section,Finishing,))
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.digest
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	$(if $(FINAL_ECO_SCRIPT),rm -f $(FLOW_RESULTS)/5_4_repair_failed.odb)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair $(if $(FINAL_ECO_SCRIPT),|| test -f $(FLOW_RESULTS)/5_4_repair_failed.odb)
+	$(if $(FINAL_ECO_SCRIPT),$(ORFS) run RUN_SCRIPT=$(FINAL_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_5_eco)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds elapsed
 	cp $< $@

@@ -16,7 +16,8 @@ G1250_FLOW = $(MAKE) --no-print-directory FLOW_VARIANT=$(G1250_VARIANT) \
     GRADE_PLACE_INPUTS="$(wildcard $(G1250_SCRIPTS)/place_*.tcl)" \
     GRADE_CTS_INPUTS="$(wildcard $(G1250_SCRIPTS)/cts_*.tcl)" \
     GRADE_ROUTE_INPUTS="$(wildcard $(G1250_SCRIPTS)/route_*.tcl)" \
-    GRADE_FINAL_INPUTS="$(wildcard $(G1250_SCRIPTS)/final_*.tcl)"
+    GRADE_FINAL_INPUTS="$(wildcard $(G1250_SCRIPTS)/final_*.tcl)" \
+    FINAL_ECO_SCRIPT=$(G1250_SCRIPTS)/final_vt_eco.tcl
 
 .PHONY: g1250-sources g1250-synth g1250-place g1250-cts g1250-route g1250
 

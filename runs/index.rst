@@ -162,7 +162,7 @@ extracted parasitics.
      - 0
      - 6,396 um2, 6,396 um2, 6,397 um2, 6,397 um2
    * - g1
-     - COMMIT_G1
+     - f4b3412 (without flow/g1250/place_*.tcl)
      - 1.25 GHz grade, change 1 revision at 800 ps, global route (stopped in detailed route)
      - -3.9 ps (global route)
      - -5.5 ps

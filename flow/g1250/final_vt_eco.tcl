@@ -1,0 +1,92 @@
+# Setup ECO of the grade by Vt swaps
+
+# Take the routed repair's database when its repair left misses
+# The routed repair reroutes the whole block, which moves setup by a few picoseconds either way. The grade's last
+# setup misses are closed here by Vt swaps alone: a swap keeps the cell's footprint and pins, so no wire changes and
+# the routed repair's own extraction still holds.
+source $::env(SCRIPTS_DIR)/load.tcl
+set results $::env(RESULTS_DIR)
+if {[file exists [file join $results 5_4_repair_failed.odb]]} {
+    set start 5_4_repair_failed.odb
+    set spef [file join $results 5_4_repair_after.spef]
+} else {
+    set start 5_route.odb
+    set spef [file join $results 5_4_repair_before.spef]
+}
+puts "final_vt_eco: starting from $start with [file tail $spef]"
+load_design $start 5_route.sdc
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+
+# Measure setup at SS, hold at FF, slew and load
+proc figures {label} {
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    set setup [expr {[sta::worst_slack_scene $slow max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene $fast min] * 1e12}]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set slew_misses [sta::max_slew_violation_count]
+    set cap_misses [sta::max_capacitance_violation_count]
+    puts [format "final_vt_eco: %s: setup at SS worst %.1f ps, total %.1f ps, hold at FF worst %.1f ps,\
+        %d slew and %d capacitance misses" $label $setup \
+        [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}] $hold $slew_misses $cap_misses]
+    return [expr {($setup < 0) + ($hold < 0) + ($slew_misses > 0) + ($cap_misses > 0)}]
+}
+set misses [figures "before the swaps"]
+if {$misses == 0} {
+    puts "final_vt_eco: clean, nothing swapped"
+    if {$start ne "5_route.odb"} {
+        write_db [file join $results 5_route.odb]
+    }
+    exit
+}
+
+# Record each cell's master and place
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Swap Vt on the failing paths
+# A swap marks its nets dirty for the global router, which crashes unless it holds a route, so the router is put in
+# its incremental mode first. No net is routed again, since a swap changes no pin.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(GRADE_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+
+# List the swaps, and fail on any other change
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        error "final_vt_eco: $name was added"
+    }
+    lassign [dict get $masters $name] master location
+    set now [[$inst getMaster] getName]
+    if {[$inst getLocation] ne $location} {
+        error "final_vt_eco: $name moved"
+    }
+    if {$now ne $master} {
+        if {[regsub {_ASAP7_75t_[A-Z]+$} $now {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
+            error "final_vt_eco: $name changed from $master to $now, not a Vt swap"
+        }
+        puts "final_vt_eco: $name $master to $now"
+        incr swapped
+    }
+}
+if {[$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $masters]} {
+    error "final_vt_eco: cells were removed"
+}
+set misses [figures "after $swapped swaps"]
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance} \
+    > [file join $::env(REPORTS_DIR) 5_5_vt_eco_paths.rpt]
+if {$misses > 0} {
+    error "final_vt_eco: misses remain after the swaps"
+}
+write_db [file join $results 5_route.odb]
+puts "final_vt_eco: $swapped cells swapped, database written to 5_route.odb"
