@@ -11,6 +11,7 @@ patience = 4
 [vars]
 variant = "g1250_recovered"
 synth_variant = "g1250"
+handoff_variant = "g1250_recovered"
 released_variant = "eco2"
 
 [files]
@@ -24,22 +25,23 @@ start = "build/flow/results/asap7/mistley_tme/$released_variant/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade is synthesized, placed and routed anew at 800 ps, so only its ports, pins, pin order and outline, which the chip's floorplan holds for either macro, are kept from the released eco2 database; placement, layers, clock tree and logic are the grade's own"
 
-# Hand-off views of the grade, as make views VIEWS_VARIANT=g1250_recovered and make vt-mix-reports-g1250 write them
+# Hand-off views of the grade, as make g1250-views and make g1250-vt-mix-reports write them from the recovered
+# database, whichever database is judged
 [[rebuilt]]
 committed = "views/mistley_tme.lef"
-built = "build/views/$variant/mistley_tme.lef"
+built = "build/views/$handoff_variant/mistley_tme.lef"
 
 [[rebuilt]]
 committed = "views/g1250/mistley_tme_slow.lib"
-built = "build/views/$variant/mistley_tme_slow.lib"
+built = "build/views/$handoff_variant/mistley_tme_slow.lib"
 
 [[rebuilt]]
 committed = "views/g1250/mistley_tme_fast.lib"
-built = "build/views/$variant/mistley_tme_fast.lib"
+built = "build/views/$handoff_variant/mistley_tme_fast.lib"
 
 [[rebuilt]]
 committed = "views/g1250/mistley_tme_scan_chains.txt"
-built = "build/views/$variant/mistley_tme_scan_chains.txt"
+built = "build/views/$handoff_variant/mistley_tme_scan_chains.txt"
 
 [[rebuilt]]
 committed = "views/g1250/vt_mix_g1250.txt"

@@ -53,11 +53,52 @@ foreach inst [$block getInsts] {
 }
 
 # Swap Vt on the failing paths
-# A swap marks its nets dirty for the global router, which crashes unless it holds a route, so the router is put in
-# its incremental mode first. No net is routed again, since a swap changes no pin.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(GRADE_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+# Each round takes every failing endpoint's worst path and moves its slowest logic cell one flavour faster (RVT to
+# LVT, LVT to SLVT), registers and clock cells aside. The swaps are made on the database directly: repair_timing
+# marks the swapped cells' nets for the global router, which then drops their detailed wires.
+set faster {R L L SL}
+proc slowest_cell {path_end} {
+    global faster
+    set best ""
+    set best_delay 0
+    set previous ""
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+            set delay [expr {$arrival - $previous}]
+            set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+            if {$inst eq "NULL"} {
+                error "final_vt_eco: no instance [get_full_name [$pin instance]] in the database"
+            }
+            set master [[$inst getMaster] getName]
+            if {![[$inst getMaster] isSequential] && [regexp {_ASAP7_75t_(R|L)$} $master]
+                && ![string match {clk*} [$inst getName]] && $delay > $best_delay} {
+                set best $inst
+                set best_delay $delay
+            }
+        }
+        set previous $arrival
+    }
+    return $best
+}
+for {set round 1} {$round <= 20} {incr round} {
+    set ends [find_timing_paths -corner slow -path_delay max -slack_max $::env(GRADE_ECO_SETUP_MARGIN) \
+        -group_path_count 1000 -endpoint_path_count 1]
+    set picked {}
+    foreach path_end $ends {
+        set inst [slowest_cell $path_end]
+        if {$inst ne "" && $inst ni $picked} {
+            lappend picked $inst
+        }
+    }
+    puts "final_vt_eco: round $round: [llength $ends] endpoints below $::env(GRADE_ECO_SETUP_MARGIN) ps, [llength $picked] cells to swap"
+    if {![llength $picked]} break
+    foreach inst $picked {
+        regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base flavour
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $faster $flavour]]
+    }
+}
 
 # List the swaps, and fail on any other change
 set swapped 0
@@ -87,6 +128,18 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout c
     > [file join $::env(REPORTS_DIR) 5_5_vt_eco_paths.rpt]
 if {$misses > 0} {
     error "final_vt_eco: misses remain after the swaps"
+}
+
+# Check that every signal net kept its wires
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    error "final_vt_eco: $unrouted nets lost their wires"
 }
 write_db [file join $results 5_route.odb]
 puts "final_vt_eco: $swapped cells swapped, database written to 5_route.odb"
