@@ -358,7 +358,10 @@ gave four findings. Where the run that covers a row has not been made yet, the r
        that recovery keeps fast enough. The window request gets a two-entry output buffer if ``win_req_ready``
        still misses.
      - The first run's port-arc list at 800 ps (run record g1), sign-off's port budgets on the grade and
-       ``scripts/check_views.py`` on the grade's Liberty views. Open: the grade's sign-off has not run yet.
+       ``scripts/check_views.py`` on the grade's Liberty views. In g1 every port kept at least 2.6 ps after the
+       tree, ``fld_ready`` 51.8 ps. In g2 the output registers at their pins gained 2 to 61 ps, while the input
+       gates at their pins lost 6 to 17 ps, and ``hop_ready`` failed by 14.2 ps after routing until one Vt swap
+       (run record g2). Sign-off's port budgets passed on ``g1250_recovered``, while ``check_views.py`` found ``scan_out[3]`` and ``scan_out[4]`` 6.4 and 4.3 ps short at SS. Open.
    * - H2
      - The plan gave address, enable and write data into the SRAMs about 620 ps, which counts the launching
        register's clock to Q as logic. The budget is 800 - 28 - 39 - 95 - 60 (clock lead) - 55 (derated setup) = about
@@ -368,8 +371,9 @@ gave four findings. Where the run that covers a row has not been made yet, the r
      - high
      - The plan states 523 ps, the SRAM inputs are a path class of the first run's report, and a register stage
        beside the window SRAM column takes the fill's write data if the report asks for it.
-     - The first run's path classes (run record g1) and setup at SS on the grade. Open: the grade's sign-off has
-       not run yet.
+     - The first run's path classes (run record g1) and setup at SS on the grade. In g1 the window write data kept
+       more than 330 ps into the SRAMs and the misses were the field SRAMs' address and enables (-14.7 ps after
+       the tree), which global-route repair closed, so no register stage was added. Setup at SS passed in sign-off on ``g1250_recovered`` (+6.6 ps).
    * - H3
      - Paths between ``clk`` and ``axi_clk`` carry 38 ps of setup and 18 ps of hold uncertainty, so a crossing
        stage has about 590 ps of logic at 800 ps, and the plan left this out. The released worst path is such a
@@ -378,8 +382,8 @@ gave four findings. Where the run that covers a row has not been made yet, the r
      - medium
      - The targets carry 38 and 18 ps, and the crossings and the fan-out of each registered reset are path classes
        of the first run's report.
-     - The first run's path classes (run record g1) and setup at SS on the grade. Open: the grade's sign-off has
-       not run yet.
+     - The first run's path classes (run record g1) and setup at SS on the grade. In g1 the crossings kept 9.4 ps
+       and the reset fan-out 20.8 ps after the tree, so the resets keep their single registers. Setup at SS passed in sign-off on ``g1250_recovered`` (+6.6 ps).
    * - H4
      - Recovery never swaps registers or clock-tree cells, and those 6,572 RVT cells give about 15.5 of the
        released 39.1 points of RVT. With LVT as the primary flavour the floor of 35% would need about 4,800 more
@@ -387,7 +391,7 @@ gave four findings. Where the run that covers a row has not been made yet, the r
      - medium
      - Registers and clock-tree cells stay RVT, and LVT or SLVT scan flops go only on the path ends that the first
        run's report names.
-     - The Vt-mix reports of the grade before and after recovery. Open: the grade has not been recovered yet.
+     - The Vt-mix reports of the grade before and after recovery (``views/g1250/``). Registers and the clock tree stayed RVT. SLVT 8.88% and RVT 81.53% before recovery, SLVT 4.10% and RVT 41.82% after (run g2).
 
 Review of release 1.3
 =====================
@@ -412,8 +416,8 @@ The review of release 1.3 gave two findings on the released line's checks and sc
        and sense that the chain view gives.
      - That comparison on eco2 and on the grade, seen to fail on ``tests/scan_view_bad_sense.txt``, a view with one
        register's sense flipped. On eco2 it compared 6,227 cells (the lockup latch included) against the committed
-       view with 0 mismatches, and ``make scan-view-bad-test`` failed it on the flipped register alone. Open: the
-       grade has not been compared yet.
+       view with 0 mismatches, and ``make scan-view-bad-test`` failed it on the flipped register alone. On the grade (run g2) it compared 6,227 cells
+       with 0 mismatches.
    * - J2
      - As released, ``eco/eco2.tcl`` takes change 1's procedures by reading ``eco/eco1.tcl``, picking them by name
        and replacing every "eco1" with "eco2" before it evaluates them, so a file name or message inside them

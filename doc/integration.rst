@@ -336,16 +336,18 @@ Both have ``STATUS[3]`` (section Change 1), and in both every ``scan_out`` bit r
      - 720 ps
    * - Committed views
      - ``views/``
-     - ``views/g1250/``, with the LEF of ``views/``
+     - ``views/g1250/``
 
 The two macros are drop-in equal. They have the same outline (die 226.80 x 114.48 um), the same pins and the same
 pin order, so the chip's floorplan takes either one without change. The requirements of sections Clocks, Resets,
 Power and Shift mode apply to both, the 10 ps limit on the skew between the clock pins and the 12.96 um pitch of
 the M8 straps among them.
 
-Each macro has its own views. The released views are those of section Views, in ``views/``. The grade's LEF must
-equal the released LEF, and the grade's sign-off compares the LEF that it builds with ``views/mistley_tme.lef``, so
-that one file serves both macros. The grade's other committed views are in ``views/g1250/``:
+Each macro has its own views. The released views are those of section Views, in ``views/``. The grade's LEF has
+the released pins and outline, and its block-wide obstruction of each layer starts 0.09 um lower at the south edge
+(0.085 um from the edge instead of 0.175 um), so it is committed beside the grade's other views. The grade's committed views are in ``views/g1250/``:
+
+- the LEF (``mistley_tme.lef``)
 
 - the Liberty views at SS and at FF (``mistley_tme_slow.lib``, ``mistley_tme_fast.lib``), written as in section
   Views

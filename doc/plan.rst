@@ -1166,6 +1166,13 @@ its worst array path kept 12.1 ps. The reset fan-out kept 20.8 ps, the window wr
 SRAM column and ``win_req_ready`` 13.6 ps. Global route ended at -3.9 ps of setup with no overflow. So the grade is
 the change 1 revision unchanged, the grade revision holds no patch, and ``g1250/`` keeps only the design file.
 
+The second run (g2) put the control ports' output registers, with the gates between them and their pins, and the
+first gates of the ready and valid inputs at their pins after global placement (``flow/g1250/place_ports.tcl``).
+The outputs gained 2 to 61 ps after the tree. The inputs lost 6 to 17 ps, because their first gates then sit away
+from the rest of their cones, and the registers that ``hop_ready`` enables sit on a leaf about 80 ps earlier than
+the mean arrival from which the budget counts. ``hop_ready`` was the only class that missed after routing, and one
+Vt swap on its enable buffer closed it (run record g2).
+
 Floorplan at the grade
 ----------------------
 

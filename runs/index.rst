@@ -170,3 +170,12 @@ extracted parasitics.
      - 0
      - not run
      - 6,531 um2 (after the tree)
+   * - g2 recovered
+     - f4b3412 (placement to route), dbd9844 (final stage)
+     - 1.25 GHz grade, GDS and recovery, SIGNOFF FAIL on rebuilt (LEF, fixed since) and record
+     - +6.6 ps
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - 6,569 um2

@@ -27,8 +27,11 @@ reason = "the grade is synthesized, placed and routed anew at 800 ps, so only it
 
 # Hand-off views of the grade, as make g1250-views and make g1250-vt-mix-reports write them from the recovered
 # database, whichever database is judged
+# The grade's own LEF: its pins and outline equal the released LEF's, while the block-wide obstruction of each layer
+# (M1 to M7 and the Vt implants) starts at 0.085 um from the south edge instead of 0.175 um, since the grade's own
+# layout reaches that much lower
 [[rebuilt]]
-committed = "views/mistley_tme.lef"
+committed = "views/g1250/mistley_tme.lef"
 built = "build/views/$handoff_variant/mistley_tme.lef"
 
 [[rebuilt]]

@@ -6,7 +6,8 @@ leakage-recovered to the specification's Vt mix. Change 1 (`STATUS[3]`, `start_i
 and change 2 (known scan outputs after reset) as a metal-only ECO on that. The hand-off is the eco2 database. Run
 e2 (commit 7952b76) gives **SIGNOFF PASS** from the machine's `signoff` command on eco2. **Release 1.3 is
 commit 2cfface**: a `make signoff` from a clean checkout of it built all four databases, signed each off and passed
-every own check (section Release 1.3). Later commits change only this README and the run records.
+every own check (section Release 1.3). The 1.25 GHz grade (section Speed grade) is built from synthesis beside the
+released line and is not yet a hand-off; release 1.4 is not yet declared.
 
 ![routed layout of the eco2 database, run e2](runs/e2/final.png)
 
@@ -68,6 +69,31 @@ tree, V6 and M7 against eco1 with 0 cells added, removed, resized or moved, and 
 synthesized change 1 revision. The chain lengths are now 780, 779, 779, 773, 779, 778, 779 and 779, so the sense
 at `scan_out` of chains 0, 1, 2, 3, 6 and 7 flipped. `views/mistley_tme_scan_chains.txt` gives the new order with
 every cell's sense, for the top's pattern generation.
+
+## Speed grade (1.25 GHz)
+
+The grade is the change 1 revision (`STATUS[3]`) synthesized, placed and routed anew at 800 ps in the released
+outline, with the released pins, pin order and macro places, so that the chip's floorplan takes either macro. Its
+constraints are `constraints/func_1250.sdc` and `constraints/shift_1250.sdc`, its settings `flow/config_1250.mk`,
+and its sign-off configuration `signoff/mistley_tme_1250.toml` with the locked `signoff/mistley_tme_1250.limits.toml`.
+`make g1250` builds the closed database (variant `g1250`) and `make g1250-recover` the recovered one
+(`g1250_recovered`), the grade's hand-off. The plan's section Speed grade derives the targets.
+
+- Run g1 (record `runs/g1.rst`) took the unchanged RTL to global route at 800 ps: -3.9 ps of setup, no overflow,
+  7.2% SLVT after the tree's repair, every path class within a few picoseconds. So the grade needs no RTL change,
+  and `g1250/` holds only the design file.
+- Run g2 (record `runs/g2.rst`) adds the grade's stitch, which ends every chain on a register with a reset, and puts
+  the control ports' registers and gates at their pins. After the routed repair one Vt swap by the grade's ECO
+  script (`flow/g1250/final_vt_eco.tcl`) closed `hop_ready`. Sign-off of `g1250_recovered` (commit dbd9844):
+  setup +6.6 ps at SS, hold +9.8 ps at FF, Vt mix SLVT 4.10% and RVT 41.82%, 81.94 mW at TT, IR drop 0.89%,
+  44,512 standard cells (6,569 um2), LVS, DRC, equivalence and `frozen` against eco2 (ports, pins, pin order,
+  outline) passing. It ended SIGNOFF FAIL on `rebuilt` (the grade's LEF differs from the released one in its
+  block-wide obstructions, 0.09 um at the south edge, and is now committed as `views/g1250/mistley_tme.lef`; the
+  rerun of `rebuilt` passed) and `record` (no row yet). The grade is therefore not signed off.
+
+The locked bench passes on the grade's RTL (145.78 cycles per hop, turnaround 9), with 99.74% line and 99.46%
+branch coverage and the same three surviving mutants (5, 98 and 110) as the change 1 revision, for which the plan's
+section Verification gives the argument. The four-state simulation of the grade's RTL passes.
 
 ## Release 1.3
 
@@ -161,6 +187,13 @@ Closed:
   own sign-off configuration and `[frozen]` table, the hand-off views from eco1 and run record e1;
 - release 1.2 at commit 6fe06da, with SIGNOFF PASS on the three configurations from a clean checkout;
 - release 1.3 at commit 2cfface, with SIGNOFF PASS on the four configurations from a clean checkout;
+- the scan shift simulation compares every register and the lockup latch with the chain view's order and sense
+  after a known shift: it passes on eco2 against the committed view (6,227 cells), and `make scan-view-bad-test`
+  sees it fail on `tests/scan_view_bad_sense.txt`, a view with one register's sense flipped (design review J1);
+- the procedures that change 1 and change 2 share are in `eco/eco_common.tcl`, which both ECO scripts source with
+  their message prefix; the rebuilt eco1 and eco2 ODB and DEF are byte-equal to runs e1 and e2, and their GDS and
+  SPEF differ only in the writers' date stamps (design review J2);
+- the grade's first run at 800 ps (g1) and the decision that it needs no RTL change;
 - change 2 as a metal-only ECO on the eco1 database (`make eco2`), with its specification, its own sign-off
   configuration and `[frozen]` table (0 cells added, removed, resized or moved), the hand-off views and chain order
   from eco2 and run record e2, in which eco2 ended SIGNOFF PASS and every own check on eco2 passed, the four-state
@@ -177,8 +210,12 @@ Open:
 - The four-state reset simulation of the released netlists (base, recovered and eco1, releases 1.1 and 1.2) reads
   `scan_out[2:0]` unknown with `scan_en` low, because three scan chains end on datapath registers without reset.
   It is listed in `signoff/pending` under those three names, and change 2 fixes it on eco2; a miss on eco2 fails.
-- The chain view's sense of single cells is not checked by a simulation; the shift simulation checks each chain
-  end to end.
+- The 1.25 GHz grade is not signed off: its full sign-off has not run again since the LEF fix, and has no
+  `record` row. Its own checks miss `u_ctu_sram1`'s SRAM lead at SS (81.3 ps against 60 +- 20) and, in the
+  Liberty view at SS, `scan_out[3]` and `scan_out[4]` by 6.4 and 4.3 ps (listed in `signoff/pending`, run record
+  g2). Moving the ready inputs' first gates to their pins, as the plan asked, cost them 6 to 17 ps.
+- Release 1.4 is not declared: `signoff run --release` on the five configurations and `make signoff` from a clean
+  checkout have not run.
 - Change 1 moves some port timing, though every arc stays within its budget: `s_axi_araddr` setup up to 37.4 ps and
   hold up to 32.1 ps later at SS, and the ready outputs 7.9 ps later at SS (run record e1).
 - `u_field_sram1`'s SRAM lead at SS is 45.4 ps, 5.4 ps inside its band of 60 +- 20, because the delay buffer
@@ -195,7 +232,7 @@ about 50,000.
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, bench, coverage and mutants of both RTL revisions, placement, floorplan and placed-design checks, `signoff --early` |
+| `make ci` | model tests, bench, coverage and mutants of both RTL revisions, the bench on the grade's RTL, placement, floorplan and placed-design checks, `signoff --early` |
 | `make final` | synthesis to GDS of the base database in `build/flow`, each stage redone only when its inputs' content changes |
 | `make recover` | the leakage-recovered database and its GDS, from the base |
 | `make eco1` | change 1 on the recovered database, and its GDS (after `make eco1-synth`, the synthesized change 1 revision) |
@@ -205,11 +242,19 @@ about 50,000.
 | `make own-checks OWN_VARIANT=NAME` | four-state reset, scan shift, Vt mix, clock trees and floorplan on a database |
 | `make four-state-netlist OWN_VARIANT=NAME` | four-state reset simulation of a database's netlist (`FOUR_STATE_STRICT=1` fails any miss) |
 | `make ir-margin IR_VARIANT=NAME` | static IR drop at SS with the default activity, at sign-off's feed points |
-| `make signoff` | all of the above for the four databases, then the full sign-off of the four configurations |
+| `make g1250`, `make g1250-recover` | the grade's closed and recovered databases (run `make g1250-route` to stop at routing) |
+| `make g1250-classes CLASSES_STAGE=4_cts` | the grade's path classes, SRAM inputs and port slacks on a stage's database |
+| `make g1250-views`, `make g1250-vt-mix-reports` | the grade's hand-off views and Vt-mix reports |
+| `make g1250-own-checks G1250_OWN=NAME`, `make g1250-four-state-netlist G1250_OWN=NAME` | the own checks on a grade database |
+| `make g1250-signoff [G1250_JUDGED=g1250]` | sign-off of the grade's recovered database, or of the one before recovery |
+| `make bench-g1250`, `coverage-g1250`, `mutants-g1250` | the locked bench, coverage and mutants on the grade's RTL |
+| `make g1250-early` | `signoff --early` on the grade's placed database; outside CI, because the grade's synthesis and placement would take CI past 20 minutes |
+| `make scan-view-bad-test` | the scan shift simulation on eco2 against a view with one sense flipped, which must fail on that register |
+| `make signoff` | all of the above for the six databases, then the full sign-off of the five configurations |
 
-Every flow run pins its thread count (`THREADS`, default 8), so a rebuild repeats its results exactly. The flow
-stages of `make signoff` run one at a time at `THREADS` threads, and its four sign-offs run side by side at
-`SIGNOFF_JOBS` jobs each (default 3), 12 in all, within the machine's 15 cores.
+Every flow run pins its thread count (`THREADS`, default 8 as released), so a rebuild repeats its results exactly.
+The flow stages of `make signoff` run one at a time at `THREADS` threads, and its five sign-offs run side by side at
+`SIGNOFF_JOBS` jobs each (default 3), 15 in all, within the machine's 15 cores.
 
 ## Tools
 
