@@ -105,9 +105,17 @@ puts "clock_tree_finish: [llength $taps] taps on the clk tree"
 # at FF, so their FF lead is up to 0.86 of the SS lead (r6), and t7's u_field_sram0 read 56.2 ps at FF after
 # extraction against 55.5 on the estimate. Where the two bounds leave no room, the FF bound wins and the SS lead is
 # kept as long as it can be, since hold at SRAM inputs binds at FF.
-set lead 66.0
-set lead_floor 60.0
-set lead_ceiling 76.0
+# A flow variant may set the SS aim, floor and ceiling by SRAM_LEAD_PS, SRAM_LEAD_FLOOR_PS and
+# SRAM_LEAD_CEILING_PS; the values below are the released ones.
+proc sram_lead_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return [expr {double($::env($name))}]
+    }
+    return $default
+}
+set lead [sram_lead_setting SRAM_LEAD_PS 66.0]
+set lead_floor [sram_lead_setting SRAM_LEAD_FLOOR_PS 60.0]
+set lead_ceiling [sram_lead_setting SRAM_LEAD_CEILING_PS 76.0]
 set lead_fast_ceiling 50.0
 set tap_master [$db findMaster BUFx16f_ASAP7_75t_R]
 set branch_master [$db findMaster BUFx4_ASAP7_75t_R]

@@ -22,6 +22,13 @@ export PRE_FLOORPLAN_TCL = $(GRADE_SCRIPTS)/outline.tcl
 export POST_GLOBAL_PLACE_TCL = $(GRADE_SCRIPTS)/place_stitch.tcl
 
 # Clock tree
+# SRAM lead aimed at 62 ps and held to 56 to 68 ps at SS on the tree's estimate, in place of 66 and 60 to 76.
+# In run g2 extraction read every SRAM lead 3.2 to 10.9 ps longer than that estimate (u_ctu_sram1 70.4 ps on the
+# estimate, 81.3 ps extracted, against 60 +- 20), while the released runs r4 and r5 read 13 ps shorter to 9 ps
+# longer. A lead of 56 to 68 ps on the estimate stays within 43 to 79 ps for either drift.
+export SRAM_LEAD_PS = 62
+export SRAM_LEAD_FLOOR_PS = 56
+export SRAM_LEAD_CEILING_PS = 68
 
 # Routing
 

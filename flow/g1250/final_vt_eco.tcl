@@ -54,8 +54,9 @@ foreach inst [$block getInsts] {
 
 # Swap Vt on the failing paths
 # Each round takes every failing endpoint's worst path and moves its slowest logic cell one flavour faster (RVT to
-# LVT, LVT to SLVT), registers and clock cells aside. The swaps are made on the database directly: repair_timing
-# marks the swapped cells' nets for the global router, which then drops their detailed wires.
+# LVT, LVT to SLVT), registers and clock cells aside, or its end register when no logic cell is left to swap. The
+# swaps are made on the database directly: repair_timing marks the swapped cells' nets for the global router, which
+# then drops their detailed wires.
 set faster {R L L SL}
 proc slowest_cell {path_end} {
     global faster
@@ -80,7 +81,21 @@ proc slowest_cell {path_end} {
         }
         set previous $arrival
     }
-    return $best
+    if {$best ne ""} {
+        return $best
+    }
+
+    # With every logic cell of the path already SLVT, the path's end is named: its scan flop goes one flavour
+    # faster, whose setup time is shorter (Mistley-TME block plan, section Vt at the grade: LVT or SLVT scan flops
+    # only on the ends that a report names). Run g4's routed repair left two hop_ready paths into u_result_queue so.
+    set end_pin [get_property [lindex [get_property $path_end points] end] pin]
+    set inst [sta::sta_to_db_inst [$end_pin instance]]
+    if {$inst ne "NULL" && $inst ne "" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+            && [regexp {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName]]} {
+        puts "final_vt_eco: every logic cell to [$inst getName] is SLVT, its scan flop is named"
+        return $inst
+    }
+    return ""
 }
 for {set round 1} {$round <= 20} {incr round} {
     set ends [find_timing_paths -corner slow -path_delay max -slack_max $::env(GRADE_ECO_SETUP_MARGIN) \

@@ -4,7 +4,14 @@
 # At 800 ps the ready and valid ports keep little of their budgets, so each output's register and the gates between
 # it and the pin, and the first gates behind each ready and valid input, are put at the pin after global placement.
 # Detailed placement then legalizes them there, and repair builds the enable trees from those roots.
+# Each scan_out bit is a functional output too (Mistley-TME interface specification, section Ports). Its register is
+# the chain's last one, which the stitch takes from wherever the registers with a reset lie. Run g2 left two of them
+# 132 and 137 um from their pins, and their arcs missed the 400 ps budget by 6.4 and 4.3 ps. At the pin the distance
+# moves from the port budget to the register's own paths inside the block, which have the whole cycle.
 set port_outputs {win_row_ready ctu_ready fld_ready win_req_valid hop_valid}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend port_outputs "scan_out\[$chain\]"
+}
 set port_inputs {win_req_ready hop_ready fld_valid ctu_valid win_row_valid}
 proc port_pin_place {name} {
     set block [ord::get_db_block]

@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] .. scan_stitch.tcl]
 # End every chain on a register with a reset
 # The released stitch leaves some chains ending on datapath registers, whose scan_out reads unknown after reset in
 # functional mode. Such a chain takes the register with a synchronous reset from the core reset register that lies
-# nearest its scan_out pin, from whichever chain holds it: its neighbours there join, it takes the old last
-# register's output, and the port buffer takes its own.
+# nearest its scan_out pin whose paths have room for the move to the pin, from whichever chain holds it: its
+# neighbours there join, it takes the old last register's output, and the port buffer takes its own.
 # The flow sources this file inside a proc, so the procs below read the reset register from the global namespace
 set ::core_reset ""
 foreach inst [$block getInsts] {
@@ -56,6 +56,36 @@ proc has_core_reset {inst} {
     return 0
 }
 
+# Setup slack of a register's D and Q pins at SS, on the placement's wire estimate
+# The port stage moves each chain's last register to its scan_out pin (place_ports.tcl), up to about 150 um from its
+# logic. Run g3 moved u_picture_control.sad_threshold[6] and [10] there, which feed the select and update loop, and
+# the tree's repair left that loop at -79.3 ps. So a chain ends only on a register whose paths keep at least
+# chain_end_slack ps here; after global placement (before repair, with ideal clocks) the SAD threshold registers
+# read -60 to -8 ps, the statistics counters 14 to 60 ps and start_ignored, settle_count and picture_active 174 to
+# 347 ps (run g1's placement).
+set ::chain_end_slack 150.0
+set ::register_slacks [dict create]
+proc register_slack {inst} {
+    set name [$inst getName]
+    if {![dict exists $::register_slacks $name]} {
+        set worst 1e30
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            if {[[$iterm getMTerm] getName] ni {D Q QN}} continue
+            set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "place_stitch: no timing pin $name/[[$iterm getMTerm] getName]"
+            }
+            set slack [get_property $pin slack_max]
+            if {$slack < $worst} {
+                set worst $slack
+            }
+        }
+        dict set ::register_slacks $name $worst
+    }
+    return [dict get $::register_slacks $name]
+}
+
 set moved 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set last_name [lindex $order($chain) end 0]
@@ -78,6 +108,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
             if {$pick ne "" && $distance >= $best} continue
             if {![has_core_reset [$block findInst $name]]} continue
+            if {[register_slack [$block findInst $name]] < $::chain_end_slack} continue
             set pick [list $donor $index]
             set best $distance
         }
@@ -104,8 +135,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set order($donor) [lreplace $order($donor) $index $index]
     lappend order($chain) $point
     incr moved
-    puts [format "place_stitch: chain %d ends on %s, taken from position %d of chain %d, %.1f um from scan_out\[%d\]" \
-        $chain [$register getName] [expr {$index + 1}] $donor [expr {double($best) / $dbu}] $chain]
+    puts [format "place_stitch: chain %d ends on %s, taken from position %d of chain %d, %.1f um from scan_out\[%d\], slack %.1f ps" \
+        $chain [$register getName] [expr {$index + 1}] $donor [expr {double($best) / $dbu}] $chain \
+        [register_slack $register]]
 }
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "place_stitch: chain $chain: [llength $order($chain)] registers"
