@@ -361,7 +361,11 @@ gave four findings. Where the run that covers a row has not been made yet, the r
        ``scripts/check_views.py`` on the grade's Liberty views. In g1 every port kept at least 2.6 ps after the
        tree, ``fld_ready`` 51.8 ps. In g2 the output registers at their pins gained 2 to 61 ps, while the input
        gates at their pins lost 6 to 17 ps, and ``hop_ready`` failed by 14.2 ps after routing until one Vt swap
-       (run record g2). Sign-off's port budgets passed on ``g1250_recovered``, while ``check_views.py`` found ``scan_out[3]`` and ``scan_out[4]`` 6.4 and 4.3 ps short at SS. Open.
+       (run record g2). In g2 ``check_views.py`` found ``scan_out[3]`` and ``scan_out[4]`` 6.4 and 4.3 ps short at
+       SS, their chain-end registers lying 132 and 137 um from the pins. In g4 every chain-end register sits at its
+       ``scan_out`` pin (run records g3 and g4), ``check_views.py`` passed all 666 port arcs at SS and FF (worst
+       20.4 ps, ``hop_valid``), and the last ``hop_ready`` misses were closed by six end flops in LVT or SLVT. The
+       early leaf of the ``hop_ready`` registers is not mended.
    * - H2
      - The plan gave address, enable and write data into the SRAMs about 620 ps, which counts the launching
        register's clock to Q as logic. The budget is 800 - 28 - 39 - 95 - 60 (clock lead) - 55 (derated setup) = about
@@ -392,6 +396,9 @@ gave four findings. Where the run that covers a row has not been made yet, the r
      - Registers and clock-tree cells stay RVT, and LVT or SLVT scan flops go only on the path ends that the first
        run's report names.
      - The Vt-mix reports of the grade before and after recovery (``views/g1250/``). Registers and the clock tree stayed RVT. SLVT 8.88% and RVT 81.53% before recovery, SLVT 4.10% and RVT 41.82% after (run g2).
+       In g4 the Vt-swap stage named six ``hop_ready`` ends in ``u_result_queue``, whose scan flops went to LVT (4)
+       and SLVT (2); every other register and the clock tree stayed RVT. SLVT 8.20% and RVT 82.05% before recovery,
+       SLVT 5.28% and RVT 42.54% after (run g4).
 
 Review of release 1.3
 =====================

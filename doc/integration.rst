@@ -344,11 +344,11 @@ Power and Shift mode apply to both, the 10 ps limit on the skew between the cloc
 the M8 straps among them.
 
 Each macro has its own views. The released views are those of section Views, in ``views/``. The grade's LEF has
-the released pins and outline, and its block-wide obstruction of each layer starts 0.09 um lower at the south edge
-(0.085 um from the edge instead of 0.175 um), so it is committed beside the grade's other views. The grade's committed views are in ``views/g1250/``:
+the released pins and outline, and its block-wide obstruction of each layer starts lower at the south edge
+(0.037 um from the edge instead of 0.175 um, run g4), so it is committed beside the grade's other views. The
+grade's committed views are in ``views/g1250/``, from run g4:
 
 - the LEF (``mistley_tme.lef``)
-
 - the Liberty views at SS and at FF (``mistley_tme_slow.lib``, ``mistley_tme_fast.lib``), written as in section
   Views
 - the scan chain order (``mistley_tme_scan_chains.txt``), in the format of section Change 2

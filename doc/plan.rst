@@ -1123,6 +1123,16 @@ column at the west edge, so it is the likeliest miss among the SRAM inputs. If t
 stage beside the column takes it. That stage lies outside the turnaround loop. The clock tree keeps its structure
 and its clock gates.
 
+The tree stage sets each SRAM's lead on the placement's wire estimate. In run g2 extraction read every lead 3.2 to
+10.9 ps longer than that estimate, and ``u_ctu_sram1`` came to 81.3 ps, outside the band. The grade therefore aims
+the lead at 62 ps and holds it to 56 to 68 ps on the estimate (``SRAM_LEAD_PS``, ``SRAM_LEAD_FLOOR_PS`` and
+``SRAM_LEAD_CEILING_PS`` in ``flow/config_1250.mk``), in place of the released 66 and 60 to 76 ps. With the released
+runs' drift of 13 ps shorter to 9 ps longer and g2's of up to 11 ps longer, a lead inside that window stays within
+43 to 79 ps after extraction. But one delay buffer is a wider step than the window, and where the padding steps
+past it the longest lead under the ceilings is kept. In run g4 that left ``u_field_sram1`` at 44.4 ps on the
+estimate and 35.7 ps after extraction, below the band, while the other five SRAMs came to 41.0 to 67.3 ps. A finer
+step of the lead, such as the size of the drive buffer beside the SRAM, is the next attempt and has not been tried.
+
 RTL and path classes
 --------------------
 
@@ -1173,6 +1183,12 @@ from the rest of their cones, and the registers that ``hop_ready`` enables sit o
 the mean arrival from which the budget counts. ``hop_ready`` was the only class that missed after routing, and one
 Vt swap on its enable buffer closed it (run record g2).
 
+Run g3 moved the chain-end registers to their ``scan_out`` pins and was stopped after the tree, because two of them
+fed the select and update loop (run record g3). Run g4 picks chain ends with slack to spare (section Scan at the
+grade). It reached global route at -9.1 ps with no overflow, and the routed repair left -1.6 ps, again on
+``hop_ready`` into ``u_result_queue``, with every logic cell on those paths already SLVT; the Vt-swap stage took six
+of their end flops to LVT or SLVT (section Vt at the grade) and closed setup at +4.5 ps (run record g4).
+
 Floorplan at the grade
 ----------------------
 
@@ -1196,6 +1212,14 @@ chain order is not eco2's, and the grade's chain view is one of its hand-off vie
 compares every register's value after a shift with the order and sense that the chain view gives, on eco2 and on
 the grade.
 
+Each ``scan_out`` bit is a functional output with a 400 ps budget, so the register that ends a chain is a port
+register and sits under its pin, as section Port budgets at the grade asks. In run g2 two chain-end registers lay
+132 and 137 um from their pins and missed that budget by 6.4 and 4.3 ps in the Liberty view. In run g3 the
+registers were moved to their pins, but two of them were SAD threshold registers of the select and update loop,
+which then missed by 79.3 ps. So the grade's stitch takes, for each chain, the nearest register with a reset whose
+D and Q pins keep at least 150 ps of setup slack after global placement (about twice what a move of 150 um
+costs), and the port stage moves it and the ``scan_out`` buffer to the pin (run g4).
+
 Vt at the grade
 ---------------
 
@@ -1204,6 +1228,10 @@ database these 6,572 cells (6,226 registers and 346 clock-tree cells) give 15.5 
 LVT registers the RVT floor of 35% would need about 4,800 more RVT logic cells, on paths that have 141 ps less
 slack than as released. Synthesis and repair therefore use LVT and SLVT only on the logic that the first run's
 report names, and LVT or SLVT scan flops only at the path ends that it names.
+
+The grade's Vt-swap stage on the routed database (``flow/g1250/final_vt_eco.tcl``) names such an end when every
+logic cell of a failing path is already SLVT: it then swaps the path's end register one flavour faster, which
+shortens its setup time. In run g4 this took six ``hop_ready`` ends in ``u_result_queue`` to LVT or SLVT.
 
 Recovery then runs as on the released line (section Vt plan) and must end with SLVT at most 32% and RVT at least
 35% of the standard cells, with every timing target still met. The Vt-mix reports before and after recovery are

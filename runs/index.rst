@@ -179,3 +179,21 @@ extracted parasitics.
      - 0
      - 0
      - 6,569 um2
+   * - g3
+     - 10c49c2 without the slack rule of the chain-end pick and the end-flop naming of the Vt-swap stage
+     - 1.25 GHz grade, chain ends at their pins, the tree (stopped in global route)
+     - -69.7 ps (after the tree)
+     - -1,047.6 ps
+     - not read
+     - not read
+     - not run
+     - not read
+   * - g4 recovered
+     - 10c49c2
+     - 1.25 GHz grade, GDS and recovery, SIGNOFF PASS (one own check missed, an SRAM lead)
+     - +8.0 ps
+     - 0
+     - +8.3 ps
+     - 0
+     - 0
+     - 6,585 um2

@@ -13,6 +13,20 @@ mistley_tme,setup_slack_ns,0.015983
 mistley_tme,synth_cells,38962
 mistley_tme,timed_endpoints,27132
 mistley_tme,wire_length_um,292682
+mistley_tme_1250,bench_cycles_per_hop,145.78
+mistley_tme_1250,bench_turnaround_cycles,9
+mistley_tme_1250,cell_area_um2,6584.5
+mistley_tme_1250,core_area_um2,25231.6
+mistley_tme_1250,die_area_um2,25964.1
+mistley_tme_1250,excepted_endpoints,0
+mistley_tme_1250,exceptions,2
+mistley_tme_1250,hold_slack_ns,0.008275
+mistley_tme_1250,period_ns,0.8
+mistley_tme_1250,power_mw,82.1192
+mistley_tme_1250,setup_slack_ns,0.007994
+mistley_tme_1250,synth_cells,39009
+mistley_tme_1250,timed_endpoints,27136
+mistley_tme_1250,wire_length_um,302499
 mistley_tme_eco1,bench_cycles_per_hop,145.78
 mistley_tme_eco1,bench_turnaround_cycles,9
 mistley_tme_eco1,cell_area_um2,6396.58

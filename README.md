@@ -7,7 +7,8 @@ and change 2 (known scan outputs after reset) as a metal-only ECO on that. The h
 e2 (commit 7952b76) gives **SIGNOFF PASS** from the machine's `signoff` command on eco2. **Release 1.3 is
 commit 2cfface**: a `make signoff` from a clean checkout of it built all four databases, signed each off and passed
 every own check (section Release 1.3). The 1.25 GHz grade (section Speed grade) is built from synthesis beside the
-released line and is not yet a hand-off; release 1.4 is not yet declared.
+released line; its recovered database ends SIGNOFF PASS at 800 ps (run g4, commit 10c49c2) with one own check
+missed (an SRAM clock lead), and release 1.4 is not yet declared.
 
 ![routed layout of the eco2 database, run e2](runs/e2/final.png)
 
@@ -82,14 +83,21 @@ and its sign-off configuration `signoff/mistley_tme_1250.toml` with the locked `
 - Run g1 (record `runs/g1.rst`) took the unchanged RTL to global route at 800 ps: -3.9 ps of setup, no overflow,
   7.2% SLVT after the tree's repair, every path class within a few picoseconds. So the grade needs no RTL change,
   and `g1250/` holds only the design file.
-- Run g2 (record `runs/g2.rst`) adds the grade's stitch, which ends every chain on a register with a reset, and puts
-  the control ports' registers and gates at their pins. After the routed repair one Vt swap by the grade's ECO
-  script (`flow/g1250/final_vt_eco.tcl`) closed `hop_ready`. Sign-off of `g1250_recovered` (commit dbd9844):
-  setup +6.6 ps at SS, hold +9.8 ps at FF, Vt mix SLVT 4.10% and RVT 41.82%, 81.94 mW at TT, IR drop 0.89%,
-  44,512 standard cells (6,569 um2), LVS, DRC, equivalence and `frozen` against eco2 (ports, pins, pin order,
-  outline) passing. It ended SIGNOFF FAIL on `rebuilt` (the grade's LEF differs from the released one in its
-  block-wide obstructions, 0.09 um at the south edge, and is now committed as `views/g1250/mistley_tme.lef`; the
-  rerun of `rebuilt` passed) and `record` (no row yet). The grade is therefore not signed off.
+- Run g2 (record `runs/g2.rst`) added the grade's stitch, which ends every chain on a register with a reset, and
+  put the control ports' registers and gates at their pins; one Vt swap by the grade's ECO script
+  (`flow/g1250/final_vt_eco.tcl`) closed `hop_ready` after the routed repair. Its own checks missed one SRAM lead
+  (81.3 ps) and two `scan_out` arcs in the Liberty view (-6.4 and -4.3 ps).
+- Run g3 (record `runs/g3.rst`) moved the chain-end registers to their `scan_out` pins and was stopped after the
+  tree, because two of them fed the select and update loop (-79.3 ps).
+- Run g4 (record `runs/g4.rst`) is the grade as it stands. The stitch takes chain ends with at least 150 ps of
+  slack after global placement, and the port stage puts them at their `scan_out` pins. The SRAM lead is aimed at
+  62 ps (56 to 68 ps on the tree's estimate). The Vt-swap stage names an end flop when every logic cell of a failing
+  path is already SLVT: six `hop_ready` ends in `u_result_queue` went to LVT or SLVT. Sign-off of
+  `g1250_recovered`: setup +8.0 ps at SS, hold +8.3 ps at FF, SLVT 5.28% and RVT 42.54%, 82.12 mW at TT, IR drop
+  1.07%, 44,673 standard cells (6,584.5 um2), clock pin slew 56.5 ps at TT, every port arc within its budget in
+  the Liberty views, and `frozen` against eco2 (ports, pins, pin order, outline) passing. It ended **SIGNOFF PASS** (31 checks; commit 10c49c2, figures in `runs/signoff.csv`).
+  One own check misses: `u_field_sram1`'s SRAM lead at SS is 35.7 ps against 60 +- 20 (listed in
+  `signoff/pending`).
 
 The locked bench passes on the grade's RTL (145.78 cycles per hop, turnaround 9), with 99.74% line and 99.46%
 branch coverage and the same three surviving mutants (5, 98 and 110) as the change 1 revision, for which the plan's
@@ -194,6 +202,9 @@ Closed:
   their message prefix; the rebuilt eco1 and eco2 ODB and DEF are byte-equal to runs e1 and e2, and their GDS and
   SPEF differ only in the writers' date stamps (design review J2);
 - the grade's first run at 800 ps (g1) and the decision that it needs no RTL change;
+- the 1.25 GHz grade's hand-off database `g1250_recovered` from run g4 (commit 10c49c2): SIGNOFF PASS at 800 ps
+  with its rows in `runs/signoff.csv`, every port arc within its budget in its Liberty views, the Vt mix met
+  (SLVT 5.28%, RVT 42.54%), the four-state and scan shift simulations passing, and its views in `views/g1250/`;
 - change 2 as a metal-only ECO on the eco1 database (`make eco2`), with its specification, its own sign-off
   configuration and `[frozen]` table (0 cells added, removed, resized or moved), the hand-off views and chain order
   from eco2 and run record e2, in which eco2 ended SIGNOFF PASS and every own check on eco2 passed, the four-state
@@ -210,12 +221,14 @@ Open:
 - The four-state reset simulation of the released netlists (base, recovered and eco1, releases 1.1 and 1.2) reads
   `scan_out[2:0]` unknown with `scan_en` low, because three scan chains end on datapath registers without reset.
   It is listed in `signoff/pending` under those three names, and change 2 fixes it on eco2; a miss on eco2 fails.
-- The 1.25 GHz grade is not signed off: its full sign-off has not run again since the LEF fix, and has no
-  `record` row. Its own checks miss `u_ctu_sram1`'s SRAM lead at SS (81.3 ps against 60 +- 20) and, in the
-  Liberty view at SS, `scan_out[3]` and `scan_out[4]` by 6.4 and 4.3 ps (listed in `signoff/pending`, run record
-  g2). Moving the ready inputs' first gates to their pins, as the plan asked, cost them 6 to 17 ps.
-- Release 1.4 is not declared: `signoff run --release` on the five configurations and `make signoff` from a clean
-  checkout have not run.
+- The 1.25 GHz grade misses one own check: `u_field_sram1`'s SRAM clock lead at SS is 35.7 ps against 60 +- 20
+  (run g4; in g2 `u_ctu_sram1` was 81.3 ps the other way). One delay buffer is a wider step than the lead's window,
+  and a finer step has not been tried. Listed in `signoff/pending` as `clock-report-g1250`.
+- The registers that `hop_ready` enables sit on a leaf about 30 ps earlier than the mean clock arrival; six end
+  flops in LVT or SLVT make up for it (run g4).
+- Release 1.4 is not declared. `signoff run --release` passed on the four released databases of the build folder
+  (SIGNOFF PASS, 29 or 31 checks each); it has not run on the grade, and `make signoff` from a clean checkout has
+  not run.
 - Change 1 moves some port timing, though every arc stays within its budget: `s_axi_araddr` setup up to 37.4 ps and
   hold up to 32.1 ps later at SS, and the ready outputs 7.9 ps later at SS (run record e1).
 - `u_field_sram1`'s SRAM lead at SS is 45.4 ps, 5.4 ps inside its band of 60 +- 20, because the delay buffer

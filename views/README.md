@@ -19,3 +19,9 @@ compare. The LEF is the same as release 1.1's and 1.2's. The Liberty views diffe
 `scan_out` arcs of the five changed chains and by tenths of a picosecond elsewhere (run record e2). The integration
 notes, section Views, say what the Liberty views contain and leave out, and section Change 2 what the change means
 for the top.
+
+`g1250/` keeps the views of the 1.25 GHz grade's hand-off database `g1250_recovered` from run g4 (commit
+10c49c2), written by `make g1250-views` and `make g1250-vt-mix-reports` with the same scripts: its own LEF (the
+released pins and outline; the block-wide obstructions start 0.037 um from the south edge), Liberty at SS and FF,
+scan chain order, and the Vt-mix reports before (`vt_mix_g1250.txt`) and after recovery
+(`vt_mix_g1250_recovered.txt`).
