@@ -168,7 +168,8 @@ order and outline against eco2 (0 changes each), LVS found 0 opens and 0 shorts 
 
 The sign-off of ``g1250``, the database before recovery (``-D variant=g1250 -j 5``), passed 30 checks: setup
 +7.3 ps, hold +8.4 ps, 82.60 mW. It failed ``record`` on the same stale pending row alone, while 16 of its 17
-record items matched the recovered database's rows; its rerun without that row is reported in the README. The
+record items matched the recovered database's rows. Its rerun without that row gave SIGNOFF PASS (31 checks,
+setup +7.3 ps, hold +8.4 ps). ``signoff run --release`` on ``g1250_recovered`` gave SIGNOFF PASS (31 checks). The
 four-state simulation of the ``g1250`` netlist passed, and its own checks failed the same SS lead
 (``u_field_sram1`` 35.9 ps).
 

@@ -95,7 +95,8 @@ and its sign-off configuration `signoff/mistley_tme_1250.toml` with the locked `
   path is already SLVT: six `hop_ready` ends in `u_result_queue` went to LVT or SLVT. Sign-off of
   `g1250_recovered`: setup +8.0 ps at SS, hold +8.3 ps at FF, SLVT 5.28% and RVT 42.54%, 82.12 mW at TT, IR drop
   1.07%, 44,673 standard cells (6,584.5 um2), clock pin slew 56.5 ps at TT, every port arc within its budget in
-  the Liberty views, and `frozen` against eco2 (ports, pins, pin order, outline) passing. It ended **SIGNOFF PASS** (31 checks; commit 10c49c2, figures in `runs/signoff.csv`).
+  the Liberty views, and `frozen` against eco2 (ports, pins, pin order, outline) passing. It ended **SIGNOFF PASS** (31 checks; commit 10c49c2, figures in `runs/signoff.csv`), and so did
+  `g1250` before recovery (setup +7.3 ps, hold +8.4 ps).
   One own check misses: `u_field_sram1`'s SRAM lead at SS is 35.7 ps against 60 +- 20 (listed in
   `signoff/pending`).
 
@@ -226,9 +227,9 @@ Open:
   and a finer step has not been tried. Listed in `signoff/pending` as `clock-report-g1250`.
 - The registers that `hop_ready` enables sit on a leaf about 30 ps earlier than the mean clock arrival; six end
   flops in LVT or SLVT make up for it (run g4).
-- Release 1.4 is not declared. `signoff run --release` passed on the four released databases of the build folder
-  (SIGNOFF PASS, 29 or 31 checks each); it has not run on the grade, and `make signoff` from a clean checkout has
-  not run.
+- Release 1.4 is not declared. `signoff run --release` gave SIGNOFF PASS on all five configurations in the build
+  folder (base 29 checks; recovered, eco1, eco2 and the grade's `g1250_recovered` from run g4 31 checks each), but
+  `make signoff` from a clean checkout has not run.
 - Change 1 moves some port timing, though every arc stays within its budget: `s_axi_araddr` setup up to 37.4 ps and
   hold up to 32.1 ps later at SS, and the ready outputs 7.9 ps later at SS (run record e1).
 - `u_field_sram1`'s SRAM lead at SS is 45.4 ps, 5.4 ps inside its band of 60 +- 20, because the delay buffer
