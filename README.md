@@ -95,10 +95,10 @@ and its sign-off configuration `signoff/mistley_tme_1250.toml` with the locked `
   path is already SLVT: six `hop_ready` ends in `u_result_queue` went to LVT or SLVT. Sign-off of
   `g1250_recovered`: setup +8.0 ps at SS, hold +8.3 ps at FF, SLVT 5.28% and RVT 42.54%, 82.12 mW at TT, IR drop
   1.07%, 44,673 standard cells (6,584.5 um2), clock pin slew 56.5 ps at TT, every port arc within its budget in
-  the Liberty views, and `frozen` against eco2 (ports, pins, pin order, outline) passing. It ended **SIGNOFF PASS** (31 checks; commit 10c49c2, figures in `runs/signoff.csv`), and so did
-  `g1250` before recovery (setup +7.3 ps, hold +8.4 ps).
-  One own check misses: `u_field_sram1`'s SRAM lead at SS is 35.7 ps against 60 +- 20 (listed in
-  `signoff/pending`).
+  the Liberty views, and `frozen` against eco2 (ports, pins, pin order, outline) passing. It ended **SIGNOFF
+  PASS** (31 checks; commit 10c49c2, figures in `runs/signoff.csv`), and so did `g1250` before recovery (setup
+  +7.3 ps, hold +8.4 ps). One own check misses: `u_field_sram1`'s SRAM lead at SS is 35.7 ps against 60 +- 20
+  (listed in `signoff/pending`).
 
 The locked bench passes on the grade's RTL (145.78 cycles per hop, turnaround 9), with 99.74% line and 99.46%
 branch coverage and the same three surviving mutants (5, 98 and 110) as the change 1 revision, for which the plan's
