@@ -216,10 +216,22 @@ signoff: final recover eco1 eco2 g1250-recover
 	if [ $$status != 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: the five configurations and the own checks passed"
 
-ci: test-model bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 bench-g1250 check-floorplan check-placed early
+ci: test-model listed-miss-test bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 bench-g1250 check-floorplan check-placed early
 
 clean:
 	rm -rf build/*
+
+# The filter that reports a listed clock report miss as open must excuse the listed lead miss alone: it must refuse
+# a second SRAM's lead miss, an input hold miss, a report that stopped early and a database that the row does not name
+.PHONY: listed-miss-test
+listed-miss-test:
+	@set -e; run() { $(PYTHON) scripts/listed_miss.py clock-report-g1250 $$1 tests/$$2 --pending tests/listed_miss_pending.txt; }; \
+	run g1250_recovered clock_report_listed.log; \
+	for case in "g1250_recovered clock_report_unlisted.log" "g1250_recovered clock_report_hold.log" \
+	        "g1250_recovered clock_report_stopped.log" "g1250_other clock_report_listed.log"; do \
+	    if run $$case; then echo "listed-miss-test: FAIL, excused $$case"; exit 1; fi; \
+	done; \
+	echo "listed-miss-test: PASS"
 
 # Scan shift simulation on eco2 against a chain view with one register's sense flipped, which must fail on that cell
 .PHONY: scan-view-bad-test

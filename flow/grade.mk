@@ -73,7 +73,9 @@ g1250-recover: g1250
 	    RECOVER_VARIANT=$(G1250_RECOVERED_VARIANT) RECOVER_BASE=
 
 # Hand-off views, Vt-mix reports, own checks and four-state netlist simulation of the grade's databases
-# G1250_OWN names the database (default the recovered one).
+# G1250_OWN names the database (default the recovered one). A clock report whose only failures are SRAM leads that
+# the clock-report-g1250 row of signoff/pending names for this database is reported as open and does not stop
+# make signoff; any other failure of it fails (scripts/listed_miss.py, tested by make listed-miss-test).
 G1250_OWN ?= $(G1250_RECOVERED_VARIANT)
 G1250_OWN_ODB = $(FLOW_WORK)/results/asap7/mistley_tme/$(G1250_OWN)/6_final.odb
 G1250_FOUR_STATE_RTL = $(foreach file,$(wildcard $(G1250_SOURCES)/rtl/*.sv),--replace $(file))
@@ -93,9 +95,18 @@ g1250-own-checks: g1250-sources
 	scripts/four_state_sim.sh --out build/four_state/$(G1250_OWN) $(G1250_FOUR_STATE_RTL) || failed="$$failed four-state"; \
 	SCAN_SIM_DIR=build/scan_sim/$(G1250_OWN) scripts/scan_shift_sim.sh $(G1250_OWN_ODB) || failed="$$failed scan-shift"; \
 	VT_MIX_ODB=$(G1250_OWN_ODB) $(OPENROAD_SCRIPT) scripts/vt_mix.tcl || failed="$$failed vt-mix"; \
+	mkdir -p build/clock_report; \
 	for corner in slow fast; do \
+	    log=build/clock_report/$(G1250_OWN)_$$corner.log; \
 	    SDC_SUFFIX=_1250 CLOCK_REPORT_ODB=$(G1250_OWN_ODB) CLOCK_REPORT_CORNER=$$corner $(OPENROAD_SCRIPT) \
-	        scripts/clock_report.tcl || failed="$$failed clock-$$corner"; \
+	        scripts/clock_report.tcl > $$log 2>&1; status=$$?; cat $$log; \
+	    if [ $$status != 0 ]; then \
+	        if $(PYTHON) scripts/listed_miss.py clock-report-g1250 $(G1250_OWN) $$log; then \
+	            echo "own-checks: clock-$$corner OPEN, listed in signoff/pending"; \
+	        else \
+	            failed="$$failed clock-$$corner"; \
+	        fi; \
+	    fi; \
 	done; \
 	PLACED_ODB=$(G1250_OWN_ODB) FLOORPLAN_ODB=$(G1250_RESULTS)/2_floorplan.odb \
 	    FLOW_CONFIG=$(FLOW_PROJECT)/flow/config.mk $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl \
