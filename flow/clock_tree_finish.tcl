@@ -106,7 +106,8 @@ puts "clock_tree_finish: [llength $taps] taps on the clk tree"
 # extraction against 55.5 on the estimate. Where the two bounds leave no room, the FF bound wins and the SS lead is
 # kept as long as it can be, since hold at SRAM inputs binds at FF.
 # A flow variant may set the SS aim, floor and ceiling by SRAM_LEAD_PS, SRAM_LEAD_FLOOR_PS and
-# SRAM_LEAD_CEILING_PS; the values below are the released ones.
+# SRAM_LEAD_CEILING_PS, and list the buffers tried beside the SRAM by SRAM_LEAD_DRIVES (below); the values below
+# are the released ones, and the released flow tries no other buffer.
 proc sram_lead_setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return [expr {double($::env($name))}]
@@ -263,6 +264,38 @@ foreach entry $::sram_clock_pins {
         move_input $drive [[$delay findITerm Y] getNet]
     }
     lassign [sram_arrivals $timing_pin] arrival arrival_fast
+
+    # Trim the lead by the size of the SRAM's buffer
+    # A delay buffer moves the lead by about 24 ps at SS, more than a window of 12 ps, so padding alone can leave it
+    # under the floor. The SRAM's clock pin is a heavy load, so the buffer that drives it sets much of the branch's
+    # delay: on run g4's tree, one SRAM's lead read 59.8 ps with a BUFx4, 69.6 with a BUFx4f, 72.1 with a BUFx5 and
+    # 82.9 with a BUFx6f. Where SRAM_LEAD_DRIVES lists buffers, each is tried in the kept branch, and the one whose SS
+    # lead is nearest the aim with both leads under their ceilings is kept (the BUFx4 where none is). Only buffers
+    # at least as strong as the BUFx4 are listed, so that the pin's slew gets no worse.
+    if {[info exists ::env(SRAM_LEAD_DRIVES)] && [string trim $::env(SRAM_LEAD_DRIVES)] ne ""} {
+        set kept_under [expr {$around - $arrival <= $lead_ceiling && $around_fast - $arrival_fast <= $lead_fast_ceiling}]
+        set kept [list [$branch_master getName] $arrival $arrival_fast]
+        foreach drive_name $::env(SRAM_LEAD_DRIVES) {
+            set drive_master [$db findMaster $drive_name]
+            if {$drive_master eq "NULL"} {
+                error "clock_tree_finish: no cell $drive_name in SRAM_LEAD_DRIVES"
+            }
+            $drive swapMaster $drive_master
+            lassign [sram_arrivals $timing_pin] try_arrival try_arrival_fast
+            set try_slow [expr {$around - $try_arrival}]
+            set try_fast [expr {$around_fast - $try_arrival_fast}]
+            set under [expr {$try_slow <= $lead_ceiling && $try_fast <= $lead_fast_ceiling}]
+            puts [format "clock_tree_finish: %s with a %s beside it, lead %.1f ps at SS, %.1f ps at FF%s" \
+                $inst_name $drive_name $try_slow $try_fast [expr {$under ? "" : ", over a ceiling"}]]
+            if {$under && (!$kept_under || abs($try_slow - $lead) < abs($around - [lindex $kept 1] - $lead))} {
+                set kept [list $drive_name $try_arrival $try_arrival_fast]
+                set kept_under 1
+            }
+        }
+        $drive swapMaster [$db findMaster [lindex $kept 0]]
+        lassign [sram_arrivals $timing_pin] arrival arrival_fast
+        puts "clock_tree_finish: $inst_name keeps a [lindex $kept 0] beside it"
+    }
     puts [format "clock_tree_finish: %s on %s with %d delay buffers, arrival %.1f ps, registers around it %.1f ps, lead %.1f ps at SS, %.1f ps at FF" \
         $inst_name [$net getName] $padding $arrival $around [expr {$around - $arrival}] [expr {$around_fast - $arrival_fast}]]
     incr index

@@ -29,6 +29,11 @@ export POST_GLOBAL_PLACE_TCL = $(GRADE_SCRIPTS)/place_stitch.tcl
 export SRAM_LEAD_PS = 62
 export SRAM_LEAD_FLOOR_PS = 56
 export SRAM_LEAD_CEILING_PS = 68
+# A delay buffer is a step of about 24 ps, wider than that window, so runs g2 and g4 each left one SRAM outside
+# 60 +- 20 after extraction. The tree stage then tries these stronger buffers beside each SRAM and keeps the one whose
+# lead at SS is nearest 62 ps under both ceilings (the BUFx4 where none is).
+export SRAM_LEAD_DRIVES = BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+    BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 
 # Routing
 
