@@ -1131,7 +1131,12 @@ runs' drift of 13 ps shorter to 9 ps longer and g2's of up to 11 ps longer, a le
 43 to 79 ps after extraction. But one delay buffer is a wider step than the window, and where the padding steps
 past it the longest lead under the ceilings is kept. In run g4 that left ``u_field_sram1`` at 44.4 ps on the
 estimate and 35.7 ps after extraction, below the band, while the other five SRAMs came to 41.0 to 67.3 ps. A finer
-step of the lead, such as the size of the drive buffer beside the SRAM, is the next attempt and has not been tried.
+step of the lead is the size of the buffer beside the SRAM's clock pin: on g4's tree one SRAM's lead read 59.8 ps
+with a BUFx4, 69.6 with a BUFx4f and 72.1 with a BUFx5. Run g5 let the tree stage try BUFx4f to BUFx12f there and
+keep the one nearest 62 ps under the ceilings (``SRAM_LEAD_DRIVES``), and every lead came to 54.4 to 68.1 ps after
+extraction. But its changed tree left ``hop_ready`` 2.7 ps short after the routed repair and the Vt-swap stage, so
+g5 has no final database, and the grade is built without the setting as in g4 (run record g5). The lead of
+``u_field_sram1`` stays listed after these three attempts.
 
 RTL and path classes
 --------------------
@@ -1187,7 +1192,11 @@ Run g3 moved the chain-end registers to their ``scan_out`` pins and was stopped 
 fed the select and update loop (run record g3). Run g4 picks chain ends with slack to spare (section Scan at the
 grade). It reached global route at -9.1 ps with no overflow, and the routed repair left -1.6 ps, again on
 ``hop_ready`` into ``u_result_queue``, with every logic cell on those paths already SLVT; the Vt-swap stage took six
-of their end flops to LVT or SLVT (section Vt at the grade) and closed setup at +4.5 ps (run record g4).
+of their end flops to LVT or SLVT (section Vt at the grade) and closed setup at +4.5 ps (run record g4). In run g5,
+whose tree differed only beside the SRAMs, the same paths were left at -8.8 ps after the routed repair and at
+-2.7 ps after eight end flops were swapped, with nothing left to swap (run record g5). They are the grade's weak
+point: the enable cone from ``hop_ready`` to the 64 ``hop_data`` registers takes 287 ps, and their leaf arrives
+71 ps before the register from which the port budget counts, derates included.
 
 Floorplan at the grade
 ----------------------

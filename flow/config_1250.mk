@@ -30,10 +30,12 @@ export SRAM_LEAD_PS = 62
 export SRAM_LEAD_FLOOR_PS = 56
 export SRAM_LEAD_CEILING_PS = 68
 # A delay buffer is a step of about 24 ps, wider than that window, so runs g2 and g4 each left one SRAM outside
-# 60 +- 20 after extraction. The tree stage then tries these stronger buffers beside each SRAM and keeps the one whose
-# lead at SS is nearest 62 ps under both ceilings (the BUFx4 where none is).
-export SRAM_LEAD_DRIVES = BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
-    BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# 60 +- 20 after extraction. Run g5 set SRAM_LEAD_DRIVES to BUFx4f, BUFx5, BUFx6f, BUFx8, BUFx10 and BUFx12f (all
+# _ASAP7_75t_R), so that the tree stage tried each beside each SRAM and kept the one whose lead at SS was nearest
+# 62 ps under both ceilings: every lead was in its band after extraction (54.4 to 68.1 ps at SS), but its changed
+# tree left hop_ready 2.7 ps short after the routed repair and the Vt swaps, and its final stage failed (run record
+# g5). The grade is therefore built as in run g4, without the setting.
+export SRAM_LEAD_DRIVES =
 
 # Routing
 

@@ -197,3 +197,13 @@ extracted parasitics.
      - 0
      - 0
      - 6,585 um2
+   * - g5
+     - e3e6e68
+     - 1.25 GHz grade, the SRAM lead trimmed by the buffer beside each SRAM: every lead in band, final stage failed on
+       ``hop_ready`` after the Vt-swap stage (no recovery, views or sign-off)
+     - -2.7 ps
+     - -2.7 ps
+     - +7.2 ps
+     - 0
+     - not run
+     - 6,542 um2 (after the tree)

@@ -99,6 +99,11 @@ and its sign-off configuration `signoff/mistley_tme_1250.toml` with the locked `
   PASS** (31 checks; commit 10c49c2, figures in `runs/signoff.csv`), and so did `g1250` before recovery (setup
   +7.3 ps, hold +8.4 ps). One own check misses: `u_field_sram1`'s SRAM lead at SS is 35.7 ps against 60 +- 20
   (listed in `signoff/pending`).
+- Run g5 (record `runs/g5.rst`, commit e3e6e68) was the third attempt at the SRAM lead: the tree stage tried
+  stronger buffers beside each SRAM (`SRAM_LEAD_DRIVES`), a step of 2 to 11 ps in place of a 24 ps delay buffer, and
+  every lead came into its band after extraction (54.4 to 68.1 ps at SS). But its changed tree left `hop_ready` into
+  `u_result_queue` 2.7 ps short of setup after the routed repair and eight end-flop swaps, so its final stage failed
+  and it has no final database. The grade is built without the setting, as in g4, and the lead stays listed.
 
 The locked bench passes on the grade's RTL (145.78 cycles per hop, turnaround 9), with 99.74% line and 99.46%
 branch coverage and the same three surviving mutants (5, 98 and 110) as the change 1 revision, for which the plan's
@@ -223,17 +228,20 @@ Open:
   `scan_out[2:0]` unknown with `scan_en` low, because three scan chains end on datapath registers without reset.
   It is listed in `signoff/pending` under those three names, and change 2 fixes it on eco2; a miss on eco2 fails.
 - The 1.25 GHz grade misses one own check: `u_field_sram1`'s SRAM clock lead at SS is 35.7 ps against 60 +- 20
-  (run g4; in g2 `u_ctu_sram1` was 81.3 ps the other way). One delay buffer is a wider step than the lead's window,
-  and a finer step has not been tried. Listed in `signoff/pending` as `clock-report-g1250`.
-- The registers that `hop_ready` enables sit on a leaf about 30 ps earlier than the mean clock arrival; six end
-  flops in LVT or SLVT make up for it (run g4).
+  on the hand-off (run g4). Three attempts missed it: g2 left `u_ctu_sram1` at 81.3 ps, g4 `u_field_sram1` at
+  35.7 ps, and g5 had every lead in band but missed setup on `hop_ready` by 2.7 ps and has no final database.
+  Listed in `signoff/pending` as `clock-report-g1250`.
+- The `hop_ready` paths into `u_result_queue` are the grade's weak point: 287 ps of enable cone from the port to 64
+  registers on a leaf that arrives 71 ps (derates included) before the register from which the port budget counts.
+  In g4 six end flops in LVT or SLVT closed them (+4.5 ps in the flow, +8.0 ps at sign-off); in g5 eight left
+  -2.7 ps. A fix at the cause (a shorter enable cone, for example in the result queue's RTL) has not been tried.
 - Release 1.4 is not declared. `signoff run --release` gave SIGNOFF PASS on all five configurations in the build
   folder (base 29 checks; recovered, eco1, eco2 and the grade's `g1250_recovered` from run g4 31 checks each), but
   `make signoff` from a clean checkout has not run.
 - Change 1 moves some port timing, though every arc stays within its budget: `s_axi_araddr` setup up to 37.4 ps and
   hold up to 32.1 ps later at SS, and the ready outputs 7.9 ps later at SS (run record e1).
-- `u_field_sram1`'s SRAM lead at SS is 45.4 ps, 5.4 ps inside its band of 60 +- 20, because the delay buffer
-  that trims the lead takes about 24 ps at a step.
+- On the released eco2 database, `u_field_sram1`'s SRAM lead at SS is 45.4 ps, 5.4 ps inside its band of
+  60 +- 20, because the delay buffer that trims the lead takes about 24 ps at a step.
 - axi_clk runs 21.9 ps ahead of clk at FF on eco2, inside the 30 ps limit.
 - The clock pin slew at TT is 54.1 ps of the 60 ps limit.
 - The GDS holds empty fakeram cells, because the kit has no layout for them, and every SRAM figure is an estimate.
