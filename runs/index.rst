@@ -207,3 +207,13 @@ extracted parasitics.
      - 0
      - not run
      - 6,542 um2 (after the tree)
+   * - release 1.4 candidate
+     - 78d6d01
+     - ``make signoff`` from a clean checkout: six databases from synthesis, every own check; base, eco1 and grade
+       SIGNOFF PASS, the recovered and eco2 sign-offs killed for want of memory and rerun alone (SIGNOFF PASS)
+     - +16.0, +10.7, +8.0 ps (base, eco1, grade)
+     - 0
+     - +9.6, +12.4, +8.3 ps
+     - 0
+     - 0
+     - 6,396, 6,397, 6,585 um2

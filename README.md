@@ -8,7 +8,9 @@ e2 (commit 7952b76) gives **SIGNOFF PASS** from the machine's `signoff` command 
 commit 2cfface**: a `make signoff` from a clean checkout of it built all four databases, signed each off and passed
 every own check (section Release 1.3). The 1.25 GHz grade (section Speed grade) is built from synthesis beside the
 released line; its recovered database ends SIGNOFF PASS at 800 ps (run g4, commit 10c49c2) with one own check
-missed (an SRAM clock lead), and release 1.4 is not yet declared.
+missed (an SRAM clock lead, listed). Release 1.4 is not yet declared: a `make signoff` from a clean checkout of its
+candidate, commit 78d6d01, built all six databases and passed every own check, but two of its five sign-offs were
+killed for want of memory (section Release 1.4 candidate).
 
 ![routed layout of the eco2 database, run e2](runs/e2/final.png)
 
@@ -108,6 +110,26 @@ and its sign-off configuration `signoff/mistley_tme_1250.toml` with the locked `
 The locked bench passes on the grade's RTL (145.78 cycles per hop, turnaround 9), with 99.74% line and 99.46%
 branch coverage and the same three surviving mutants (5, 98 and 110) as the change 1 revision, for which the plan's
 section Verification gives the argument. The four-state simulation of the grade's RTL passes.
+
+## Release 1.4 candidate
+
+The candidate for release 1.4 is commit 78d6d01: release 1.3 with the 1.25 GHz grade beside it, handed off as the
+`g1250_recovered` database of run g4 and its views in `views/g1250/`. The released line (base, recovered, eco1,
+eco2) is release 1.3's.
+- `make signoff THREADS=8` ran from a clean checkout of 78d6d01 with an empty build folder and an empty
+  environment, without `--record`. It built the six databases from synthesis, the views, the Vt-mix reports and
+  the own checks, and every stage and own check ran to its end with release 1.3's and run g4's figures. The rebuilt
+  views, chain orders and Vt-mix reports are byte-equal to the committed ones.
+- `signoff run --release` on the same databases was started beside its sign-offs, and the ten sign-offs together
+  ran the machine out of memory: the recovered and eco2 sign-offs of `make signoff` were killed, so it did not end
+  passing. The two were rerun alone on the same build and ended SIGNOFF PASS (30 checks each), as did base (28),
+  eco1 (30) and the grade (30) within `make signoff`; every `record` check matched `runs/signoff.csv`.
+- Release 1.4 needs one more `make signoff` from a clean checkout with nothing else on the machine.
+
+The record is `runs/release_1_4.rst`. The commits after 78d6d01 add run g5 and its flow option
+(`SRAM_LEAD_DRIVES`, empty as committed) and change the records; with the option empty, the grade's tree database
+built with the flow files of commit 0427ec3 is byte-equal to the one built at 78d6d01 (`4_1_cts.odb` and `4_cts.odb` compared), and
+the stages before the tree have the same inputs.
 
 ## Release 1.3
 
@@ -235,9 +257,8 @@ Open:
   registers on a leaf that arrives 71 ps (derates included) before the register from which the port budget counts.
   In g4 six end flops in LVT or SLVT closed them (+4.5 ps in the flow, +8.0 ps at sign-off); in g5 eight left
   -2.7 ps. A fix at the cause (a shorter enable cone, for example in the result queue's RTL) has not been tried.
-- Release 1.4 is not declared. `signoff run --release` gave SIGNOFF PASS on all five configurations in the build
-  folder (base 29 checks; recovered, eco1, eco2 and the grade's `g1250_recovered` from run g4 31 checks each), but
-  `make signoff` from a clean checkout has not run.
+- Release 1.4 is not declared: the clean `make signoff` of its candidate 78d6d01 lost two of its five sign-offs to
+  the out-of-memory killer (section Release 1.4 candidate).
 - Change 1 moves some port timing, though every arc stays within its budget: `s_axi_araddr` setup up to 37.4 ps and
   hold up to 32.1 ps later at SS, and the ready outputs 7.9 ps later at SS (run record e1).
 - On the released eco2 database, `u_field_sram1`'s SRAM lead at SS is 45.4 ps, 5.4 ps inside its band of
