@@ -73,15 +73,20 @@ check-floorplan: place
 	$(FLOORPLAN_CHECK)
 
 # Unconstrained endpoints, constraints that match nothing, illegal cells or macros and loose supplies, in each mode
+# CHECK_PLACED_SUFFIX takes the grade's constraints (_1250), CHECK_PLACED_SDC another file for every mode.
 CHECK_PLACED_LOGS = $(FLOW_WORK)/logs/asap7/mistley_tme/$(FLOW_VARIANT)
+CHECK_PLACED_MODES ?= func shift
+CHECK_PLACED_SUFFIX ?=
+CHECK_PLACED_STEM ?= check_placed
 
 check-placed: place
-	@for mode in func shift; do \
+	@for mode in $(CHECK_PLACED_MODES); do \
 	    echo "check-placed: $$mode mode"; \
-	    log=$(CHECK_PLACED_LOGS)/check_placed_$$mode.log; \
+	    log=$(CHECK_PLACED_LOGS)/$(CHECK_PLACED_STEM)_$$mode.log; \
 	    rm -f $$log; \
-	    $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode \
-	        GATE_ODB=$(PLACED_ODB) GATE_SDC=$(or $(CHECK_PLACED_SDC),$(FLOW_PROJECT)/constraints/$$mode.sdc) > /dev/null; \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=$(CHECK_PLACED_STEM)_$$mode \
+	        GATE_ODB=$(PLACED_ODB) \
+	        GATE_SDC=$(or $(CHECK_PLACED_SDC),$(FLOW_PROJECT)/constraints/$$mode$(CHECK_PLACED_SUFFIX).sdc) > /dev/null; \
 	    grep '^check_placed: ' $$log; \
 	    if grep -E '\[(WARNING|ERROR) STA-[0-9]+\] .* not found\.$$' $$log; then \
 	        echo "check-placed: $$mode constraints name objects that do not exist"; exit 1; \
@@ -216,7 +221,8 @@ signoff: final recover eco1 eco2 g1250-recover
 	if [ $$status != 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: the five configurations and the own checks passed"
 
-ci: test-model listed-miss-test bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 bench-g1250 check-floorplan check-placed early
+ci: test-model listed-miss-test bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 bench-g1250 check-floorplan \
+    check-placed check-placed-shift-bad-test early
 
 clean:
 	rm -rf build/*
@@ -248,4 +254,23 @@ scan-view-bad-test:
 	else \
 	    echo "scan-view-bad-test: FAIL, the simulation did not fail on the flipped sense alone"; \
 	    exit 1; \
+	fi
+
+# The placed design gate on shift constraints that hold the scan_en port at 1, which stops the clock at every clock
+# gate: check_setup must fail on the registers behind the gates, at least 4,000 of them
+.PHONY: check-placed-shift-bad-test
+check-placed-shift-bad-test: place
+	@echo "check-placed-shift-bad-test: the gate must fail on unclocked registers"; \
+	log=$(CHECK_PLACED_LOGS)/check_placed_bad_shift.log; \
+	if $(MAKE) --no-print-directory check-placed CHECK_PLACED_MODES=shift CHECK_PLACED_STEM=check_placed_bad \
+	        CHECK_PLACED_SDC=$(FLOW_PROJECT)/tests/shift_port_case.sdc \
+	        GATE_REAL_SDC=$(FLOW_PROJECT)/constraints/shift.sdc > /dev/null 2>&1; then \
+	    echo "check-placed-shift-bad-test: FAIL, the gate passed"; exit 1; \
+	fi; \
+	unclocked=$$(sed -n 's/^Warning: There are \([0-9]*\) unclocked register\/latch pins\.$$/\1/p' $$log); \
+	echo "check-placed-shift-bad-test: $${unclocked:-no} unclocked register pins reported"; \
+	if grep -q '^check_placed: FAIL timing_setup' $$log && [ "$${unclocked:-0}" -ge 4000 ]; then \
+	    echo "check-placed-shift-bad-test: PASS, the gate failed on the unclocked registers"; \
+	else \
+	    echo "check-placed-shift-bad-test: FAIL, see $$log"; exit 1; \
 	fi

@@ -15,8 +15,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan enable
-# Shift mode: every scan register takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# Every scan register takes its scan input. The case is set on the registers' SE pins and not on the scan_en
+# port, because a clock gate whose SE is held at 1 passes no clock edge in the timer, which would leave every
+# register behind a gate unclocked in this mode. The gates' SE pins stay on the free port.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 
 # Neighbour drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -72,3 +74,7 @@ set_input_delay {*}$core_clock -max 400 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay {*}$axi_clock -max 800 [get_ports axi_rst_n]
 set_input_delay {*}$axi_clock -min 0 [get_ports axi_rst_n]
+
+# The scan_en port keeps its functional budget to the clock gates
+set_input_delay {*}$core_clock -max 80 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]

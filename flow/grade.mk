@@ -131,3 +131,8 @@ g1250-signoff:
 .PHONY: g1250-early
 g1250-early: g1250-place
 	$(SIGNOFF) run $(G1250_CONFIG) --early $(G1250_RESULTS)/3_place.odb -j $(THREADS)
+
+# The placed design gate on the grade's placed database, in both modes with the grade's constraints
+.PHONY: g1250-check-placed
+g1250-check-placed: g1250-place
+	$(G1250_FLOW) check-placed CHECK_PLACED_SUFFIX=_1250

@@ -29,16 +29,9 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # Unconstrained endpoints, unclocked registers and ports without a budget
-# In shift mode OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the registers behind
-# the gates have no clock there. Unconstrained and unclocked endpoints are judged in the functional mode only.
 puts "check_placed: check_setup"
-if {[string match *shift* [file tail $::env(GATE_SDC)]]} {
-    puts "check_placed: shift mode, unconstrained endpoints and unclocked registers are not judged"
-    set setup_clean [check_setup -verbose -no_input_delay -multiple_clock -loops -generated_clocks]
-} else {
-    set setup_clean [check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
-        -multiple_clock -loops -generated_clocks]
-}
+set setup_clean [check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
+    -multiple_clock -loops -generated_clocks]
 gate timing_setup [expr {$setup_clean}] "check_setup reports [expr {$setup_clean ? {nothing} : {the lines above}}]"
 
 # Legal standard cells

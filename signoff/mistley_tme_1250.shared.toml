@@ -69,6 +69,13 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# In scan shift the case analysis sits on the scan registers, so scan_en keeps its functional budget to the
+# clock gates
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.080]
+
 # Port bits that the interface specification fixes
 [[allow]]
 what = "constant_output"
