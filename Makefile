@@ -171,8 +171,8 @@ four-state-netlist: $(OWN_STAGE)
 	        fi; }
 
 # Everything from a clean checkout: the base, recovered, eco1 and eco2 databases and the grade's g1250 and
-# g1250_recovered, with their GDS and views, the Vt reports, the own checks on each, and the full sign-off of the
-# five configurations (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# g1250_recovered, the placed-design gate on both placed databases, the GDS and views, the Vt reports, the own
+# checks on each, and the full sign-off of the five configurations (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 # The flow stages run one at a time at THREADS threads, 8 as released, so that the released databases rebuild
 # exactly. The five sign-offs run side by side at SIGNOFF_JOBS jobs each, 15 in all, within the machine's 15 cores.
 RECOVER_CONFIG := signoff/mistley_tme_recovered.toml
@@ -185,6 +185,8 @@ SIGNOFF_ARGS ?=
 signoff: final recover eco1 eco2 g1250-recover
 	@mkdir -p build/signoff; \
 	status=0; \
+	$(MAKE) --no-print-directory check-placed || status=1; \
+	$(MAKE) --no-print-directory g1250-check-placed || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(FLOW_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(RECOVER_VARIANT) VIEWS_CONFIG=$(RECOVER_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(ECO1_VARIANT) VIEWS_CONFIG=$(ECO1_CONFIG) || status=1; \
