@@ -33,6 +33,15 @@ The fetch unit, the CTU and field sources and mode decision must be reset with `
 ``axi_rst_n``. The block drops the windows, CTU beats and field entries that are in transit when the core is
 reset, so a neighbour that kept running would later send stale data.
 
+Input streams
+=============
+
+The CTU pixel, field and window-row streams must be served independently. No source may hold back a beat of one of
+them until a beat of another has been taken. The field entries of a CTU row must be offered without waiting for that
+row's CTU beats, and the fetch unit must answer each window request whatever ``ctu_ready`` and ``fld_ready`` do. The
+block holds only two CTUs and frees one only when its blocks have retired, so a source that waits on another stream
+can stop the picture for good (the interface specification, section Shared resources).
+
 Power
 =====
 

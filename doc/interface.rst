@@ -381,8 +381,9 @@ The slave has a 12-bit byte address and 32-bit data. Addresses are word aligned 
      - ``STATUS``
      - RO
      - 0
-     - [0] busy (picture in progress), [1] core_reset (core domain in reset), [2] param_error (the last start
-       was rejected), [3] start_ignored (the last start event was ignored, from change 1 on)
+     - [0] busy (picture in progress), [1] core_reset (``rst_n`` as registered at the pin, see Resets),
+       [2] param_error (the last start was rejected), [3] start_ignored (the last start event was ignored, from
+       change 1 on)
    * - 0x00C
      - ``TARGET_DIST``
      - RW
@@ -417,12 +418,13 @@ The slave has a 12-bit byte address and 32-bit data. Addresses are word aligned 
      - ``BLOCK_COUNT``
      - RO
      - 0
-     - Blocks retired since the last start, cleared at a start
+     - Blocks whose last result has entered the result queue since the last start, cleared at a start
    * - 0x028
      - ``FALLBACK_COUNT``
      - RO
      - 0
-     - Fallback hops since the last start, cleared at a start
+     - Fallback hops since the last start, each counted when the failed chain hop's result enters the result
+       queue, cleared at a start
 
 Reads of unmapped addresses return 0, and writes to them are ignored. Every response is OKAY. The slave takes
 one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` are low while a write response is
@@ -431,18 +433,23 @@ arrive in either order or together, and the slave answers with one write respons
 
 ``STATUS.start_ignored`` exists from change 1 on. Release 1.1 reads 0 in ``STATUS[3]``.
 
-``STATUS``, ``TURNAROUND_MAX`` and the counters belong to the core domain and are read as levels. The parameter
-registers belong to the AXI domain. A write to a parameter register during a picture changes nothing in that
-picture, because the engine works from copies taken at the start.
+``STATUS``, ``TURNAROUND_MAX`` and the counters belong to the core domain and are read as levels. A read returns
+the core-domain values of the ``clk`` cycle before the edge at which its address is taken. A result transferred at
+edge k is counted in ``HOP_COUNT`` from edge k + 1, so a read whose address is taken at k + 2 or later includes it.
+During a picture ``BLOCK_COUNT`` and ``FALLBACK_COUNT`` can include results that have not yet been transferred, and
+at its end they are exact. The parameter registers belong to the AXI domain. A write to a parameter register during
+a picture changes nothing in that picture, because the engine works from copies taken at the start.
 
 Picture start
 =============
 
 Writing 1 to ``CONTROL.start`` flips a start toggle in the AXI domain. The core domain compares it with its own
-copy, and a difference is a start event, after which the copy follows the toggle. At a start event the engine
-copies the parameter registers. If no picture is in progress and the parameters are valid, the picture starts,
-``STATUS.busy`` rises, ``STATUS.param_error`` clears and the counters and ``TURNAROUND_MAX`` clear. The picture
-ends, and ``STATUS.busy`` falls, when every block has retired and every result has been transferred.
+copy, and a difference is a start event, after which the copy follows the toggle. A start is decided at the first
+``clk`` edge after its write takes effect, so every ``STATUS`` read whose address is taken after that edge shows
+its outcome. At a start event the engine copies the parameter registers. If no picture is in progress and the
+parameters are valid, the picture starts, ``STATUS.busy`` rises, ``STATUS.param_error`` clears and the counters and
+``TURNAROUND_MAX`` clear. The picture ends, and ``STATUS.busy`` falls, when every block has retired and every
+result has been transferred.
 
 A start is rejected when T is 0 or outside -8 to 8, when ``WIDTH_CTUS`` is 0 or above 30, when ``HEIGHT_BLOCKS``
 is 0 or above 136, or when ``START_ROW`` is beyond the last CTU row (ceil(``HEIGHT_BLOCKS`` / 4) - 1). A rejected
@@ -480,7 +487,9 @@ decided:
 The bit keeps its value through the end of a picture and until the next start event that is not ignored. A start
 event in the ``clk`` cycle at whose end ``STATUS.busy`` falls is ignored as in release 1.1, because the picture is
 still in progress at that edge. ``STATUS.busy`` falls and ``STATUS.start_ignored`` is set at the same edge, and you
-must write ``CONTROL.start`` again.
+must write ``CONTROL.start`` again. ``STATUS.busy`` falls at the second ``clk`` edge after the edge at which the
+picture's last result is transferred, so a start whose write takes effect up to one ``clk`` edge after that
+transfer is ignored, and one that takes effect later is not.
 
 Resets
 ======
@@ -494,7 +503,8 @@ A + 1 to edge B + 1. Every ready output of the domain is low from just after A u
 completes on an input at edge A (ready was still high) is discarded. Output valids are low from just after
 A + 1 until the logic presents new data after reset. An output beat taken at edge A + 1 is stale, and the sinks,
 which share the domain's reset, discard it. The domain works normally from edge B + 1 on, and a transfer in the
-first cycle after B (completing at edge B + 1) is accepted on every port of the domain.
+first cycle after B (completing at edge B + 1) is accepted on every port of the domain that its own rules leave
+ready (after a core reset ``ctu_ready`` and ``fld_ready`` stay low until a picture starts).
 
 Core reset alone
 ----------------
@@ -502,11 +512,13 @@ Core reset alone
 While ``rst_n`` holds the core domain in reset, the engine stops. The blocks in flight, the loaded CTUs, the field
 entries, the queued results and the window requests and rows still on their way are dropped, and the picture in
 progress ends (``STATUS.busy`` = 0). ``STATUS.param_error``, ``STATUS.start_ignored``, ``TURNAROUND_MAX`` and the
-counters clear. The AXI slave still answers, and ``STATUS.core_reset`` reads 1 until the core leaves reset. A read
-of ``STATUS`` in the first ``axi_clk`` cycle after the core reset ends returns ``start_ignored`` = 0, whatever it
-was before the reset. The parameter registers keep their values, so you can start the next picture as soon as
-``STATUS.core_reset`` reads 0. The fetch unit, the CTU and field sources and mode decision are reset with
-``rst_n``, so no stale window row or stream beat arrives after a core reset.
+counters clear. The AXI slave still answers. ``STATUS.core_reset`` shows ``rst_n`` as registered at the pin, one
+``clk`` cycle ahead of the domain, so it reads 1 in a read whose address is taken from edge A + 1 to edge B. The
+read at A + 1 can still show the other fields as they were before the reset, and the read at B + 1 shows them
+cleared with ``core_reset`` = 0. A read of ``STATUS`` in the first ``axi_clk`` cycle after the core reset ends
+returns ``start_ignored`` = 0, whatever it was before the reset. The parameter registers keep their values, so you
+can start the next picture as soon as ``STATUS.core_reset`` reads 0. The fetch unit, the CTU and field sources and
+mode decision are reset with ``rst_n``, so no stale window row or stream beat arrives after a core reset.
 
 AXI reset alone
 ---------------
@@ -521,13 +533,13 @@ reset.
 Start command across a reset
 ----------------------------
 
-While either domain is in reset, and for 2 ``clk`` cycles after either reset ends, the core's copy follows the
-start toggle and no start event is raised. A reset of one domain alone therefore never creates a start, whatever
-the number of starts before it was, odd or even. A start whose toggle reaches the core while the core is in reset,
-or within 2 ``clk`` cycles after the core's reset ends, is dropped without an error, so read ``STATUS.core_reset``
-as 0 before you start a picture after a core reset. A start written in the first ``axi_clk`` cycle after an AXI
-reset ends is taken. A start that is dropped in this way raises no start event, so it leaves
-``STATUS.start_ignored`` as the reset left it.
+While either domain is in reset, and in the first ``clk`` cycle after it leaves reset (from edge B + 1 to edge B + 2
+of a core reset), the core's copy follows the start toggle and no start event is raised. A reset of one domain alone
+therefore never creates a start, whatever the number of starts before it was, odd or even. A start whose write takes
+effect from edge A to edge B + 1 of a core reset is dropped without an error, and one that takes effect later is
+taken. Read ``STATUS.core_reset`` as 0 before you start a picture after a core reset. A start written in the first
+``axi_clk`` cycle after an AXI reset ends is taken. A start that is dropped in this way raises no start event, so it
+leaves ``STATUS.start_ignored`` as the reset left it.
 
 Shared resources and order
 ==========================
@@ -549,14 +561,22 @@ Field entries
    The field entries form a ring of 512. Each entry is read once, when its block is admitted, and its place is
    free from then on. The source may run up to 512 entries ahead of admission, across CTU rows.
 
+Input streams
+   The CTU pixel, field and window-row streams must be served independently. No source may hold back a beat of
+   one of them until a beat of another has been taken. The field entries of a CTU row must be offered without
+   waiting for that row's CTU beats, and the fetch unit must answer each window request whatever ``ctu_ready``
+   and ``fld_ready`` do. A source that waits on another stream can stop the picture for good, because a CTU SRAM
+   is freed only when the blocks of its CTU have retired, and they need their field entries and windows first.
+
 Result queue
    A hop reserves its place in the result queue before it starts. When every place is reserved, no further hop
    starts until ``hop_ready`` lets a result leave. No result is lost or repeated under any ``hop_ready``
    pattern.
 
 Two AXI accesses to one register
-   A write and a read of one register in the same ``axi_clk`` cycle return the old value to the read, and the
-   write takes effect afterwards. The write address and the write data may arrive in either order.
+   A write takes effect at the ``axi_clk`` edge at which its later half, address or data, is taken, which is the
+   edge at which ``s_axi_bvalid`` rises. A read whose address is taken at that edge returns the old value, and a
+   later read the new one.
 
 Start while busy
    Ignored, as in Picture start, and from change 1 on recorded in ``STATUS.start_ignored``.
@@ -565,7 +585,8 @@ Start with bad parameters
    Rejected, with ``STATUS.param_error`` set.
 
 Exit from reset
-   The first cycle after each reset ends may transfer on every port of the domain (see Resets).
+   The first cycle after each reset ends may transfer on every port of the domain that its own rules leave ready
+   (see Resets).
 
 Results of different blocks
    The order between blocks is free, and within a block the results leave in hop order.

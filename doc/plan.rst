@@ -27,11 +27,12 @@ the IR budget with nothing gained in return. Flat timing across a hierarchy ther
 Sizing
 ======
 
-The size parameter is ``ENGINES``, the number of SAD engines, and it is 13. One engine serves one horizontal
-offset (dx from -6 to +6), so 13 engines cover a dy row of candidates in one pass. If the first synthesis runs
-over area, you set ``ENGINES`` to 7. Each dy row is then read twice (dx from -6 to 0, then from 1 to 6), a hop takes
-288 cycles, and the chip carries 2160p30 only. Any count from 8 to 12 still needs two passes and gains nothing, and
-no count above 13 is accepted. With 7 engines the throughput goal stays in the pending list as a miss.
+The size parameter is ``ENGINES``, the number of SAD engines, and it is 13. One engine serves one horizontal offset
+(dx from -6 to +6), so 13 engines cover a dy row of candidates in one pass. If the first synthesis runs over area,
+you set ``ENGINES`` to 7. Each dy row is then read twice (dx from -6 to 0, then from 1 to 6). A hop takes 288
+reads, the array starts one every 289 cycles, and the chip carries 2160p30 only. Any count from 8 to 12 still needs
+two passes and gains nothing, and no count above 13 is accepted. With 7 engines the throughput goal stays in the
+pending list as a miss.
 
 Units
 =====
@@ -114,32 +115,30 @@ row 23.
      - Work
    * - 0
      - read
-     - Last row address and enable at the window SRAM
+     - Last row address and enable at the window SRAM and the CTU SRAM
    * - 1
      - align
-     - SRAM data (about 240 ps with the derate) and the 4:1 pixel shift by the column offset
+     - SRAM data (about 240 ps with the derate) and the 4:1 pixel shift by the column offset, into one copy of the
+       reference row and one of the 128-bit current row for every three or four engines
    * - 2
-     - broadcast
-     - Copies of the 224-bit reference row and the 128-bit current row, one for every three or four engines
-   * - 3
      - difference
      - 16 absolute differences in every engine
-   * - 4
+   * - 3
      - compress
      - 16 to 2 carry-save tree
-   * - 5
+   * - 4
      - accumulate
      - Final add into the 16-bit SAD
-   * - 6
+   * - 5
      - select 1
      - 13 candidates and the running best to 4
-   * - 7
+   * - 6
      - select 2
      - 4 to 1, best of the hop
-   * - 8
+   * - 7
      - update
      - Vector add, range check, threshold compare and next center
-   * - 9
+   * - 8
      - request
      - Window corner and fields into the output register at ``win_req_data``
 
@@ -147,17 +146,16 @@ Turnaround
 ----------
 
 The specification bounds the turnaround at 11 cycles, from the read of a hop's last window row to the block's next
-request at the port. The window SRAM takes the last address at edge 0 and the request register loads at edge 9, so
-the request reaches the port 9 cycles after the read. The interface specification, section Turnaround, counts from
+request at the port. The window SRAM takes the last address at edge 0 and the request register loads at edge 8, so
+the request reaches the port 8 cycles after the read. The interface specification, section Turnaround, counts from
 the cycle in which the read address is presented, which ends at edge 0, to the first cycle with the request at the
-port, which starts at edge 9. By that count the plan's turnaround is 10 cycles, 1 below the bound. The 13-way
-minimum, the vector add, the range check and the request form a fixed loop in the chain, so no extra pipeline stage
-can hide them. Select is split over two stages and update has a stage of its own for that reason.
+port, which starts at edge 8. By that count the turnaround is 9 cycles, 2 below the bound, and ``TURNAROUND_MAX``
+reads 9 after every picture in which a block has a second hop. The 13-way minimum, the vector add, the range check
+and the request form a fixed loop in the chain, so no extra pipeline stage can hide them. Select is split over two
+stages and update has a stage of its own for that reason.
 
-The fallback center is ready long before it is needed. A block's first hop cannot end sooner than 24 window rows
-and 144 reads after its admission, while the scaler takes about 40 cycles for each block, or 80 when both slots
-admit together at the start of a picture. A failed hop's fallback request therefore leaves within the same
-turnaround.
+A failed hop's fallback request leaves within the same turnaround, because a block's first hop does not start
+before the block's fallback center is ready (section Flow of blocks).
 
 Flow of blocks
 ==============
@@ -165,8 +163,11 @@ Flow of blocks
 Blocks are admitted in order. A slot takes the next block when its previous block's last result has been queued,
 and it requests the new block's first window at once. Slot s owns window SRAM s, so the array reads one SRAM while
 the fill writes the other. The array starts the next hop of whichever slot has a complete window, alternates when
-both have one, and skips a slot that holds no block. A hop starts only after it has reserved an entry in the
-result queue, so no stall reaches the middle of a hop and no result is lost while ``hop_ready`` is low.
+both have one, and skips a slot that holds no block. When the array is free, a hop's first window read is issued
+in the fourth ``clk`` cycle after the edge at which the last row of its window is taken. A block's first hop also
+waits for its fallback center, about 40 cycles after admission, or 80 when both slots admit together. A hop starts
+only after it has reserved an entry in the result queue, so no stall reaches the middle of a hop and no result is
+lost while ``hop_ready`` is low.
 
 A picture drains (its last result leaves) before the next one starts, because the next picture's co-located field
 usually comes from this picture's results.
@@ -174,10 +175,16 @@ usually comes from this picture's results.
 Throughput
 ==========
 
-With both slots busy, the array runs one hop after another at 144 cycles a hop. Alternation hides the fetch as
-long as a slot's next window is complete by the time the other slot's hop ends. That needs
-9 + L + 24 <= 144 cycles for a fetch latency L from request to first row, so L must stay below about 110 cycles.
-The plan allows about 100, and the sustained workload of the testbench runs with 64.
+With both slots busy, the array starts a hop every 145 cycles. A hop is 144 reads, and the next hop's first read
+comes two cycles after the last read of the hop before.
+
+Alternation hides the fetch as long as a slot's next window is complete by the time the other slot's hop ends. Let
+L be the fetch latency, from the edge at which the request is taken to the edge at which the first row is taken.
+After a slot's last read, its request is taken 9 cycles later (the turnaround, with ``win_req_ready`` high), its
+last row is taken L + 23 cycles after that, and its next hop can read 4 cycles later, so the slot is ready
+9 + L + 27 cycles after its last read. The array is free for it 147 cycles after that read, one hop of 145 cycles
+by the other slot and the 2 cycles to the next read. That needs 9 + L + 27 <= 147, so L must stay at or below 111
+cycles. The plan allows about 100, and the sustained workload of the testbench runs with 64.
 
 The load of one instance at 2160p60 with about four hops a block works out as follows:
 
@@ -195,16 +202,16 @@ The load of one instance at 2160p60 with about four hops a block works out as fo
      - 972,000
    * - Hops a second at 4 hops a block
      - 3,888,000
-   * - Array cycles a second at 144 cycles a hop
-     - 559,872,000
+   * - Array cycles a second at 145 cycles a hop
+     - 563,760,000
    * - Clock cycles a second at 1.0625 GHz
      - 1,062,500,000
    * - Array busy
-     - 52.7%
+     - 53.1%
 
-That is the specification's figure of about 55%. The array could sustain about 7.6 hops a block at 2160p60, so a
-target distance of 8 with many failed chains runs close to the limit. With 7 engines (288 cycles a hop) the same
-load needs 105% of the cycles at 60 pictures/s and 52.7% at 30 pictures/s.
+That is the specification's figure of about 55%. The array could sustain about 7.5 hops a block at 2160p60
+(1,062,500,000 / 145 / 972,000), so a target distance of 8 with many failed chains runs close to the limit. With 7
+engines (289 cycles a hop) the same load needs 105.8% of the cycles at 60 pictures/s and 52.9% at 30 pictures/s.
 
 The testbench's sustained workload prints ``FIGURE cycles_per_hop`` (cycles between the first and the last result,
 divided by the results between them) against the goal of 150, and ``FIGURE turnaround_cycles`` from
@@ -875,8 +882,8 @@ The grade has two flow variants. ``g1250`` is the closed database before leakage
 includes the locked limits in ``signoff/mistley_tme_1250.limits.toml``. The configuration judges
 ``g1250_recovered``, and ``g1250`` with ``-D variant=g1250``.
 
-At 1.25 GHz the load of section Throughput (559,872,000 array cycles a second) takes 44.8% of the cycles, against
-52.7% at 1.0625 GHz. At the released load the faster chip can run about 4.7 hops a block, so it can spend the
+At 1.25 GHz the load of section Throughput (563,760,000 array cycles a second) takes 45.1% of the cycles, against
+53.1% at 1.0625 GHz. At the released load the faster chip can run about 4.7 hops a block, so it can spend the
 headroom on deeper chains.
 
 The figures that this section calls expected are estimates of the plan, not results. The run records give the
