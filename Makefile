@@ -259,20 +259,20 @@ scan-view-bad-test:
 	fi
 
 # The placed design gate on shift constraints that hold the scan_en port at 1, which stops the clock at every clock
-# gate: check_setup must fail on the registers behind the gates, at least 4,000 of them
+# gate: check_setup must fail on the untimed paths from the registers behind the gates, at least 4,000 endpoints
 .PHONY: check-placed-shift-bad-test
 check-placed-shift-bad-test: place
-	@echo "check-placed-shift-bad-test: the gate must fail on unclocked registers"; \
+	@echo "check-placed-shift-bad-test: the gate must fail on the endpoints behind the clock gates"; \
 	log=$(CHECK_PLACED_LOGS)/check_placed_bad_shift.log; \
 	if $(MAKE) --no-print-directory check-placed CHECK_PLACED_MODES=shift CHECK_PLACED_STEM=check_placed_bad \
 	        CHECK_PLACED_SDC=$(FLOW_PROJECT)/tests/shift_port_case.sdc \
 	        GATE_REAL_SDC=$(FLOW_PROJECT)/constraints/shift.sdc > /dev/null 2>&1; then \
 	    echo "check-placed-shift-bad-test: FAIL, the gate passed"; exit 1; \
 	fi; \
-	unclocked=$$(sed -n 's/^Warning: There are \([0-9]*\) unclocked register\/latch pins\.$$/\1/p' $$log); \
-	echo "check-placed-shift-bad-test: $${unclocked:-no} unclocked register pins reported"; \
-	if grep -q '^check_placed: FAIL timing_setup' $$log && [ "$${unclocked:-0}" -ge 4000 ]; then \
-	    echo "check-placed-shift-bad-test: PASS, the gate failed on the unclocked registers"; \
+	unconstrained=$$(sed -n 's/^Warning: There are \([0-9]*\) unconstrained endpoints\.$$/\1/p' $$log); \
+	echo "check-placed-shift-bad-test: $${unconstrained:-no} unconstrained endpoints reported"; \
+	if grep -q '^check_placed: FAIL timing_setup' $$log && [ "$${unconstrained:-0}" -ge 4000 ]; then \
+	    echo "check-placed-shift-bad-test: PASS, the gate failed on the untimed endpoints"; \
 	else \
 	    echo "check-placed-shift-bad-test: FAIL, see $$log"; exit 1; \
 	fi

@@ -280,6 +280,8 @@ about 50,000.
 | `make recover` | the leakage-recovered database and its GDS, from the base |
 | `make eco1` | change 1 on the recovered database, and its GDS (after `make eco1-synth`, the synthesized change 1 revision) |
 | `make eco2` | change 2 on the eco1 database, and its GDS |
+| `make check-placed`, `make g1250-check-placed` | the placed-design gate in both modes on the base's or the grade's placed database: `check_setup` with unconstrained endpoints and unclocked registers, constraints that match nothing, legal cells and macros, supplies |
+| `make check-placed-shift-bad-test` | the gate in shift mode with `scan_en` held at its port, which must fail on the untimed endpoints behind the clock gates (6,859 on the CI placement) |
 | `make views [VIEWS_VARIANT=NAME]` | the hand-off views of eco2, or of another database, in `build/views/NAME` |
 | `make vt-mix-reports` | the Vt mix and leakage before and after recovery, in `build/reports` |
 | `make own-checks OWN_VARIANT=NAME` | four-state reset, scan shift, Vt mix, clock trees and floorplan on a database |
