@@ -86,7 +86,7 @@ check-placed: place
 	    rm -f $$log; \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=$(CHECK_PLACED_STEM)_$$mode \
 	        GATE_ODB=$(PLACED_ODB) \
-	        GATE_SDC=$(or $(CHECK_PLACED_SDC),$(FLOW_PROJECT)/constraints/$$mode$(CHECK_PLACED_SUFFIX).sdc) > /dev/null; \
+	        GATE_SDC=$(or $(CHECK_PLACED_SDC),$(FLOW_PROJECT)/constraints/$${mode}$(CHECK_PLACED_SUFFIX).sdc) > /dev/null; \
 	    grep '^check_placed: ' $$log; \
 	    if grep -E '\[(WARNING|ERROR) STA-[0-9]+\] .* not found\.$$' $$log; then \
 	        echo "check-placed: $$mode constraints name objects that do not exist"; exit 1; \
