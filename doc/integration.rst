@@ -179,9 +179,9 @@ of the base and recovered databases. The views of eco1, the previous hand-off, a
        FF.
    * - ``mistley_tme_func.sdc``, ``mistley_tme_shift.sdc``
      - Constraints of the functional and shift modes, with every budget resolved to numbers. The shift mode holds
-       the SE pin of every scan register at 1 and leaves ``scan_en`` free with its functional budget, because a
-       clock gate whose SE is held at 1 stops the clock in OpenSTA. Keep it so in the top's shift mode, or the
-       registers behind the clock gates are left untimed.
+       the SE pin of every scan register at 1 and leaves ``scan_en`` free with its functional budget, because
+       with the kit's Liberty a clock gate whose SE is held at 1 stops the clock in OpenSTA. Keep it so in the
+       top's shift mode, or the registers behind the clock gates are left untimed.
    * - ``mistley_tme_scan_chains.txt``
      - Order of the eight scan chains from ``scan_in`` to ``scan_out``, with the sense of every register (section
        Change 2)

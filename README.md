@@ -8,16 +8,15 @@ e2 (commit 7952b76) gives **SIGNOFF PASS** from the machine's `signoff` command 
 commit 2cfface**: a `make signoff` from a clean checkout of it built all four databases, signed each off and passed
 every own check (section Release 1.3). The 1.25 GHz grade (section Speed grade) is built from synthesis beside the
 released line; its recovered database ends SIGNOFF PASS at 800 ps (run g4, commit 10c49c2) with one own check
-missed (an SRAM clock lead, listed). Release 1.4 is not yet declared: a `make signoff` from a clean checkout of its
-candidate, commit 78d6d01, built all six databases and passed every own check, but two of its five sign-offs were
-killed for want of memory (section Release 1.4 candidate).
+missed (an SRAM clock lead, listed). The scan shift mode is timed with a clock through every clock gate from
+commit 86aa6d0 on (run s1). Release 1.4 is not declared (section Release 1.4 candidate).
 
 ![routed layout of the eco2 database, run e2](runs/e2/final.png)
 
 | target | specification | measured on the eco2 database | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 28 ps uncertainty | 941 ps met | +10.5 ps (func), +4,561 ps (shift at 10 ns) | e2, 7952b76 |
-| hold at FF, 8 ps uncertainty | met | +12.4 ps in both modes | e2, 7952b76 |
+| setup at SS, 5% OCV, 28 ps uncertainty | 941 ps met | +10.5 ps (func), +4,560.5 ps (shift at 10 ns) | s1, b988870 |
+| hold at FF, 8 ps uncertainty | met | +12.4 ps in both modes | s1, b988870 |
 | Vt mix | SLVT at most 32%, RVT at least 35% | SLVT 1.97%, LVT 2.93%, RVT 39.06%, SRAM flavour 56.04% | e2, 7952b76 |
 | leakage | recovered as far as slack allows | standard cells 12.3 uW at TT (33.0 before recovery), 104.3 uW at SS (243.9 before) | e2, 7952b76 |
 | cells | about 50,000 placed (the locked ceiling of 100,000 is twice the plan) | 42,505 placed standard cells (6,397 um2), 39,009 after synthesis, 6 SRAMs, `ENGINES` = 13 | e2, 7952b76 |
@@ -100,7 +99,8 @@ and its sign-off configuration `signoff/mistley_tme_1250.toml` with the locked `
   the Liberty views, and `frozen` against eco2 (ports, pins, pin order, outline) passing. It ended **SIGNOFF
   PASS** (31 checks; commit 10c49c2, figures in `runs/signoff.csv`), and so did `g1250` before recovery (setup
   +7.3 ps, hold +8.4 ps). One own check misses: `u_field_sram1`'s SRAM lead at SS is 35.7 ps against 60 +- 20
-  (listed in `signoff/pending`).
+  (listed in `signoff/pending`). Run s1 timed its shift mode with a clock through every clock gate: setup
+  +4,580.6 ps and hold +8.3 ps (+4,637.2 and +8.4 ps on `g1250`).
 - Run g5 (record `runs/g5.rst`, commit e3e6e68) was the third attempt at the SRAM lead: the tree stage tried
   stronger buffers beside each SRAM (`SRAM_LEAD_DRIVES`), a step of 2 to 11 ps in place of a 24 ps delay buffer, and
   every lead came into its band after extraction (54.4 to 68.1 ps at SS). But its changed tree left `hop_ready` into
@@ -125,6 +125,11 @@ eco2) is release 1.3's.
   passing. The two were rerun alone on the same build and ended SIGNOFF PASS (30 checks each), as did base (28),
   eco1 (30) and the grade (30) within `make signoff`; every `record` check matched `runs/signoff.csv`.
 - Release 1.4 needs one more `make signoff` from a clean checkout with nothing else on the machine.
+
+Commit 86aa6d0 changed the shift constraints of both lines, so the candidate's shift-mode sign-off no longer
+stands for the project as it is. Release 1.4 needs a `make signoff` from a clean checkout of a commit that
+includes that change, with nothing else on the machine; run s1 below is such a build, but it shared the machine
+with other runs and took in commits during its run.
 
 The record is `runs/release_1_4.rst`. The commits after 78d6d01 add run g5 and its flow option
 (`SRAM_LEAD_DRIVES`, empty as committed) and change the records; with the option empty, the grade's tree database
@@ -241,6 +246,12 @@ Closed:
   in a run with `--record`, which wrote eco1's rows of `runs/signoff.csv`), and every own check on eco1 passed:
   four-state reset on the change 1 RTL, scan shift with the lengthened chain, Vt mix, the clock report at SS and
   FF, and the floorplan;
+- the scan shift mode times every scan register (run s1): the shift constraints hold the scan registers' SE pins
+  at 1 and leave `scan_en` free, because with the kit's Liberty a clock gate whose SE is held at 1 passes no clock
+  in OpenSTA. The placed-design gate runs the full `check_setup` in both modes again, on the base's and the grade's
+  placed databases, and `make check-placed-shift-bad-test` sees it fail on 6,859 untimed endpoints with the old
+  case on the port. Sign-off's timing passes in both modes on all six databases, with the shift-mode hold at FF
+  equal to the functional one on each;
 - the final stage's stock IR report is off, because it fed the grid at the tool's own points with the tool's default
   activity, and `make ir-margin` gives the SS figure at sign-off's feed points as a margin beside sign-off's check
   (plan, section Power grid). On the recovered database it reads 3.36% on VDD and 3.31% on VSS of 0.7 V at 113 mW.
@@ -258,7 +269,7 @@ Open:
   In g4 six end flops in LVT or SLVT closed them (+4.5 ps in the flow, +8.0 ps at sign-off); in g5 eight left
   -2.7 ps. A fix at the cause (a shorter enable cone, for example in the result queue's RTL) has not been tried.
 - Release 1.4 is not declared: the clean `make signoff` of its candidate 78d6d01 lost two of its five sign-offs to
-  the out-of-memory killer (section Release 1.4 candidate).
+  the out-of-memory killer, and the shift constraints have changed since (section Release 1.4 candidate).
 - Change 1 moves some port timing, though every arc stays within its budget: `s_axi_araddr` setup up to 37.4 ps and
   hold up to 32.1 ps later at SS, and the ready outputs 7.9 ps later at SS (run record e1).
 - On the released eco2 database, `u_field_sram1`'s SRAM lead at SS is 45.4 ps, 5.4 ps inside its band of
