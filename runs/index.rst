@@ -220,10 +220,10 @@ extracted parasitics.
    * - s1
      - b988870
      - shift mode with a clock through every clock gate: ``make signoff`` from a clean clone rebuilt the six
-       databases, and sign-off timing passed in both modes on each
+       databases, sign-off timing passed in both modes on each, and the five configurations ended SIGNOFF PASS
      - +16.0, +10.5, +8.0 ps (base, eco2, grade)
      - 0
      - +9.6, +12.4, +8.3 ps
      - 0
-     - not run
-     - as release 1.3 and g4
+     - 0
+     - 6,396, 6,397, 6,585 um2

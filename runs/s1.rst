@@ -1,17 +1,17 @@
 Run s1: shift mode with a clock through every clock gate
 ========================================================
 
-Run s1 times the scan shift mode again on every database that the released line and the grade sign off, after
-the shift constraints moved their case analysis from the ``scan_en`` port to the scan registers' SE pins (commit
-86aa6d0). It is ``make signoff THREADS=8`` from a clean clone of commit ad171df with an empty build folder and an
-empty environment, without ``--record``. Commits 77e8053 and b988870 were pulled into that clone while it built the
-grade, before any stage that reads what they change (the placed-design gate's Makefile target, the README and the
-integration notes). No database stage reads the shift constraints, and the flow's figures repeated those of
-release 1.3 and run g4 at every stage that was compared: global route 17.2 ps of setup and 9.4 ps of hold on the
-base, eco1 at 10.7 and 12.4 ps, eco2 with 15 nets changed, and the grade at -9.1 ps at global route, -1.6 ps
-before the routed repair and +4.5 ps after six end-flop swaps. A hand run of the grade's placed-design gate, made before ``make signoff`` reached it, left two
-logs in the grade's log folder, which the final stage's elapsed-time summary listed as having no time; nothing
-else read them.
+Run s1 times the scan shift mode again on every database that the released line and the grade sign off, after the
+shift constraints moved their case analysis from the ``scan_en`` port to the scan registers' SE pins (commit
+86aa6d0). It started as ``make signoff THREADS=8`` from a clean clone of commit ad171df with an empty build folder
+and an empty environment, without ``--record`` (section Sign-off tells how it ended). Commits 77e8053 and b988870
+were pulled into that clone while it built the grade, before any stage that reads what they change (the
+placed-design gate's Makefile target, the README and the integration notes). No database stage reads the shift
+constraints, and the flow's figures repeated those of release 1.3 and run g4 at every stage that was compared:
+global route 17.2 ps of setup and 9.4 ps of hold on the base, eco1 at 10.7 and 12.4 ps, eco2 with 15 nets changed,
+and the grade at -9.1 ps at global route, -1.6 ps before the routed repair and +4.5 ps after six end-flop swaps. A
+hand run of the grade's placed-design gate, made before ``make signoff`` reached it, left two logs in the grade's
+log folder, which the final stage's elapsed-time summary listed as having no time; nothing else read them.
 
 Cause
 -----
@@ -156,5 +156,26 @@ at FF equals the functional one, so no shift path needed a repair. Each database
 ``runs/signoff.csv`` records, which matches the SE pins of the 9 clock gates that the free ``scan_en`` now reaches
 in shift mode; the ``record`` check allows 2%.
 
+Sign-off
+--------
+
 ``make signoff`` itself ran the placed-design gate on both placed databases (both modes passed on each), the
-views, the scan-view test and the own checks; its five full sign-offs had not ended when this record was written.
+views, the scan-view test (passed), and the own checks on ``g1250``, ``g1250_recovered``, base and recovered (all
+passed, the grade's SS clock report open on the listed SRAM lead, and the four-state netlist simulation of base
+open as listed). It was then stopped by mistake, during the own checks of the recovered database, by a script
+meant to stop it only before its own five sign-offs (the script's pattern matched its own command line). The
+recovered database's own checks ran on to their end and passed. The own checks and four-state netlist simulations
+of eco1 and eco2 were not run in this build; nothing that they read has changed since the release 1.4 candidate,
+in which they passed.
+
+The five sign-offs were then run by hand with ``make signoff``'s commands, each into its own output folder, side by
+side at 3 jobs each, while the own checks of the recovered database finished. Each ended SIGNOFF PASS, with
+``record`` passing its 16 figures against ``runs/signoff.csv`` and ``lock`` passing::
+
+    SIGNOFF PASS mistley_tme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mistley_tme_recovered: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS mistley_tme_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS mistley_tme_eco2: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS mistley_tme_1250: 31 passed; not applicable: antenna, levels, faults
+
+The last line judges ``g1250_recovered``. ``g1250`` has the timing run above only.

@@ -128,8 +128,10 @@ eco2) is release 1.3's.
 
 Commit 86aa6d0 changed the shift constraints of both lines, so the candidate's shift-mode sign-off no longer
 stands for the project as it is. Release 1.4 needs a `make signoff` from a clean checkout of a commit that
-includes that change, with nothing else on the machine; run s1 below is such a build, but it shared the machine
-with other runs and took in commits during its run.
+includes that change, with nothing else on the machine. Run s1 (`runs/s1.rst`) rebuilt the six databases from a
+clean clone of ad171df and signed off the five configurations (SIGNOFF PASS on each), but it took in two later
+commits during its run, its `make signoff` was stopped before its own sign-offs, which were then run by hand, and
+the own checks of eco1 and eco2 were not run in it.
 
 The record is `runs/release_1_4.rst`. The commits after 78d6d01 add run g5 and its flow option
 (`SRAM_LEAD_DRIVES`, empty as committed) and change the records; with the option empty, the grade's tree database
@@ -251,7 +253,9 @@ Closed:
   in OpenSTA. The placed-design gate runs the full `check_setup` in both modes again, on the base's and the grade's
   placed databases, and `make check-placed-shift-bad-test` sees it fail on 6,859 untimed endpoints with the old
   case on the port. Sign-off's timing passes in both modes on all six databases, with the shift-mode hold at FF
-  equal to the functional one on each;
+  equal to the functional one on each, and the five configurations end SIGNOFF PASS on run s1's build (29 checks
+  on the base, 31 on each of the others). Sign-off's own copy of the kit's Liberty drops the clock gates' arc
+  condition, so its shift figures before the change already covered every register (run record s1);
 - the final stage's stock IR report is off, because it fed the grid at the tool's own points with the tool's default
   activity, and `make ir-margin` gives the SS figure at sign-off's feed points as a margin beside sign-off's check
   (plan, section Power grid). On the recovered database it reads 3.36% on VDD and 3.31% on VSS of 0.7 V at 113 mW.
