@@ -165,8 +165,8 @@ passed, the grade's SS clock report open on the listed SRAM lead, and the four-s
 open as listed). It was then stopped by mistake, during the own checks of the recovered database, by a script
 meant to stop it only before its own five sign-offs (the script's pattern matched its own command line). The
 recovered database's own checks ran on to their end and passed. The own checks and four-state netlist simulations
-of eco1 and eco2 were not run in this build; nothing that they read has changed since the release 1.4 candidate,
-in which they passed.
+of eco1 and eco2 were not run in this build. Their scripts, the eco1 and eco2 stages and the four-state row of
+``signoff/pending`` are unchanged since the release 1.4 candidate, in which they passed.
 
 The five sign-offs were then run by hand with ``make signoff``'s commands, each into its own output folder, side by
 side at 3 jobs each, while the own checks of the recovered database finished. Each ended SIGNOFF PASS, with
