@@ -197,8 +197,8 @@ Second review of the plan
      - After an odd number of starts, an AXI reset alone clears the start toggle and the core sees a false start,
        and a core reset alone clears the core's copy and starts a picture when it ends.
      - high
-     - While either domain is in reset, and for 2 ``clk`` cycles after, the core's copy follows the toggle and no
-       start is raised.
+     - While either domain is in reset, and in the first ``clk`` cycle after a core reset, the core's copy follows
+       the toggle and no start is raised.
      - ``core_reset`` and ``axi_reset`` (each reset alone after one, two, three and four starts)
    * - S3
      - With 5% of variation on each of two separate 200 ps clock branches at the top, the clock pins can be 20 ps

@@ -533,13 +533,13 @@ reset.
 Start command across a reset
 ----------------------------
 
-While either domain is in reset, and in the first ``clk`` cycle after it leaves reset (from edge B + 1 to edge B + 2
-of a core reset), the core's copy follows the start toggle and no start event is raised. A reset of one domain alone
-therefore never creates a start, whatever the number of starts before it was, odd or even. A start whose write takes
-effect from edge A to edge B + 1 of a core reset is dropped without an error, and one that takes effect later is
-taken. Read ``STATUS.core_reset`` as 0 before you start a picture after a core reset. A start written in the first
-``axi_clk`` cycle after an AXI reset ends is taken. A start that is dropped in this way raises no start event, so it
-leaves ``STATUS.start_ignored`` as the reset left it.
+While either domain is in reset, and in the first ``clk`` cycle after a core reset (from edge B + 1 to edge B + 2),
+the core's copy follows the start toggle and no start event is raised. A reset of one domain alone therefore never
+creates a start, whatever the number of starts before it was, odd or even. A start whose write takes effect from
+edge A to edge B + 1 of a core reset is dropped without an error, and one that takes effect later is taken. Read
+``STATUS.core_reset`` as 0 before you start a picture after a core reset. A start written in the first ``axi_clk``
+cycle after an AXI reset ends is taken. A start that is dropped in this way raises no start event, so it leaves
+``STATUS.start_ignored`` as the reset left it.
 
 Shared resources and order
 ==========================

@@ -608,9 +608,9 @@ No hop result, port or other register changes. Some port timing moves, within th
 read-address path runs through the new cells (run record e1).
 
 In the RTL the start event is the difference between the start toggle and the core's copy of it, while both
-domains are out of reset and settled. At each start event the new register takes ``picture_active``. A start event
-in the cycle in which ``STATUS.busy`` falls therefore sees the picture still in progress and is ignored, as it was
-before the change.
+domains are out of reset and outside the first ``clk`` cycle after a core reset. At each start event the new
+register takes ``picture_active``. A start event in the cycle in which ``STATUS.busy`` falls therefore sees the
+picture still in progress and is ignored, as it was before the change.
 
 ECO on the released database
 ----------------------------
