@@ -223,8 +223,26 @@ signoff: final recover eco1 eco2 g1250-recover
 	if [ $$status != 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: the five configurations and the own checks passed"
 
-ci: test-model listed-miss-test bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 bench-g1250 check-floorplan \
-    check-placed check-placed-shift-bad-test early
+# CI runs two lanes side by side, each a make of its own with its own log: the RTL checks, and the flow to placement
+# with the placed-design checks. They share no output. Each lane runs its targets in order; ci fails if either fails.
+CI_RTL ?= test-model listed-miss-test bench coverage mutants bench-eco1 coverage-eco1 mutants-eco1 bench-g1250
+CI_FLOW ?= check-floorplan check-placed check-placed-shift-bad-test early
+.PHONY: ci-rtl ci-flow
+ci-rtl: $(CI_RTL)
+ci-flow: $(CI_FLOW)
+
+ci:
+	@mkdir -p build; rm -f build/ci_rtl.log build/ci_flow.log build/ci_rtl.rc build/ci_flow.rc; start=$$(date +%s); \
+	( $(MAKE) --no-print-directory ci-flow > build/ci_flow.log 2>&1; echo $$? > build/ci_flow.rc ) & flow=$$!; \
+	( $(MAKE) --no-print-directory ci-rtl > build/ci_rtl.log 2>&1; echo $$? > build/ci_rtl.rc ) & rtl=$$!; \
+	wait $$flow $$rtl; status=0; \
+	for lane in rtl flow; do \
+	    echo "ci: ==== lane $$lane (build/ci_$$lane.log) ===="; cat build/ci_$$lane.log; \
+	    rc=$$(cat build/ci_$$lane.rc 2>/dev/null || echo missing); \
+	    if [ "$$rc" != 0 ]; then echo "ci: lane $$lane FAILED (exit status $$rc)"; status=1; fi; \
+	done; \
+	echo "ci: both lanes ended after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status != 0 ]; then echo "ci: FAIL"; exit 1; fi; echo "ci: PASS"
 
 clean:
 	rm -rf build/*

@@ -290,7 +290,7 @@ about 50,000.
 
 | command | what it does |
 |---|---|
-| `make ci` | model tests, bench, coverage and mutants of both RTL revisions, the bench on the grade's RTL, placement, floorplan and placed-design checks, `signoff --early` |
+| `make ci` | in two lanes side by side, each with its log in `build/`: model tests, bench, coverage and mutants of both RTL revisions and the bench on the grade's RTL (`make ci-rtl`); placement, floorplan and placed-design checks and `signoff --early` (`make ci-flow`). It fails if either lane fails |
 | `make final` | synthesis to GDS of the base database in `build/flow`, each stage redone only when its inputs' content changes |
 | `make recover` | the leakage-recovered database and its GDS, from the base |
 | `make eco1` | change 1 on the recovered database, and its GDS (after `make eco1-synth`, the synthesized change 1 revision) |
